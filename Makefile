@@ -1,0 +1,13 @@
+# Coati-SME build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD := build
+
+.PHONY: all ci
+all: model
+
+include $(sort $(wildcard mk/*.mk))
+
+# run what continuous integration runs
+ci: check-model test-model

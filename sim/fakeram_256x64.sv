@@ -1,0 +1,28 @@
+// Behavioural model of fakeram_256x64
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  // write whole words, read before write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      // Read data is invalid after a cycle without enable, as in the macro.
+      // Random bits stand for X in two-state simulation.
+      rd_out <= {$urandom, $urandom};
+    end
+  end
+
+endmodule
