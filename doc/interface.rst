@@ -151,7 +151,8 @@ Matching
 --------
 
 The engine holds one pattern set. A pattern is 1 to 9 bytes long and carries
-an 11-bit pattern ID. Several patterns can share an ID. The pattern set is
+an 11-bit pattern ID. Several patterns can share an ID, but a byte string is
+one pattern with one ID. The pattern set is
 stored as a trie of ten levels:
 
 * Level 0 is the root table. It is indexed by a walk's first byte and gives
@@ -230,7 +231,8 @@ of the packet, if there is one.
 The entry value with all 39 bits set is reserved for the sequence marker (see
 `Match records`_). The reference model refuses a pattern table that holds it.
 The tables are not cleared by a reset. After power-up they hold unknown
-values, so the engine must be configured before the first payload.
+values, so before the first payload you must write the whole root table and
+every node and pattern table word that a walk can reach.
 
 Configuration packets
 ---------------------
@@ -332,8 +334,10 @@ order:
 * Records of one lane that end on the same byte leave with the shorter
   pattern first.
 * Records of one lane from levels 1 to 5 leave in order of their last byte.
-  Records from levels 6 to 9 do too, among themselves. A record from a deep
-  level can leave after local records of later bytes of the same lane.
+* Records of one walk from levels 6 to 9 leave shortest first. The order
+  between deep records of different walks of one lane is free, because walks
+  reach the shared deep levels at other spacings than their bytes, and a deep
+  record can leave after local records of later bytes of the same lane.
 * The order between lanes is free.
 * Sequence marker. Before the first byte of a packet whose sequence number
   wraps to 0, the lane waits until every record of its earlier packets has
@@ -507,8 +511,9 @@ register. Port widths are given for five local levels.
      - Scan chain outputs
 
 Every handshake moves an item in a cycle in which its valid and ready are
-both high. ``lane_in_ready`` is computed a cycle ahead, so the partition must
-take a byte that arrives while it is high.
+both high, and an offered item is held unchanged until it moves.
+``lane_in_ready`` is computed a cycle ahead, so the partition must take a byte
+that arrives while it is high.
 
 .. list-table:: Report bundle, one lane (``report_data``)
    :header-rows: 1
@@ -525,7 +530,8 @@ take a byte that arrives while it is high.
    * - 81:74
      - Sequence number of its packet
 
-A bundle holds every local match that ends on one byte of the lane. A lane
+A bundle holds every local match that ends on one byte of the lane. The
+pattern ID of a level without a match is zero. A lane
 sends at most one bundle per byte and only for a byte with at least one
 match. Bundles of a lane leave in the order of their bytes.
 
@@ -561,9 +567,15 @@ Lane behaviour at the partition
   A level reports its node's match on the first read of the word, held or
   not, so neither case delays a report.
 * Report latency. A local match is presented on ``report_`` at most 8 cycles
-  after its last byte was accepted on ``lane_in_``. Every cycle counts except
-  those in which that lane's ``report_valid`` is high and its
+  after its last byte was accepted on ``lane_in_``: a byte accepted in cycle
+  a is presented in cycle a + 8 + h at the latest, where h counts the cycles
+  from a on in which that lane's ``report_valid`` is high and its
   ``report_ready`` low.
+* Hand-off. A walk that hits at level 5 is offered on ``handoff_`` within 3
+  cycles after it holds all three bytes or after its packet has ended. The
+  walks of one lane leave in the order of the bytes that level 5 compared.
+* Idle. ``lane_in_idle`` falls in the cycle after a byte is taken, and rises
+  at most 2 cycles after the lane has emptied.
 * Configuration. ``cfg_valid`` writes the word into the named table of both
   lanes. The top writes only while ``cfg_fence`` is high and both
   ``lane_in_idle`` bits have been high for a cycle, and offers no byte while
@@ -571,4 +583,5 @@ Lane behaviour at the partition
   ``cfg_fence`` rises ends the packet as described in `The fence`_.
 * Reset. While ``rst_n`` is low, ``lane_in_ready``, ``report_valid`` and
   ``handoff_valid`` are low and every lane, queue and counter is cleared. The
-  sequence number and offset counters restart at 0.
+  sequence number and offset counters restart at 0. ``lane_in_ready`` rises
+  within 8 cycles after ``rst_n`` is released.

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan of Coati-SME was reviewed against the requirements before design
+work, and a second review of the plan followed. Each finding below gives the
+failing case, its severity, the fix taken into the design or the reason for
+none, and the test or run that covers it. Partition bench runs are named
+``matcher:test=NAME`` and top bench runs ``sme:test=NAME``; their inputs are
+in ``tests/cases/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - Nested patterns "a" to "aaaaa" end five matches on one byte, and a
+       one-report port presents the last one 15 cycles later. A lane frozen
+       by deep-level contention also holds an accepted byte's compare.
+     - Serious
+     - A report FIFO entry is one lane cycle's bundle and ``report_`` moves
+       one bundle per cycle. A lane accepts a byte only while its report FIFO
+       and hand-off share have room for all that accepted bytes can produce,
+       so accepted bytes are never frozen.
+     - ``matcher:test=nested``, ``matcher:test=contention``, with the
+       latency assertion on every local match
+   * - DR-2
+     - 65-byte packets take nine beats each, so the engine runs at 7.22 bytes
+       per cycle without any allowed stall.
+     - Serious
+     - Packets of a lane are placed back to back, a beat may end one packet
+       and start the next, and ``s_axis_tuser[8:1]`` marks each packet's last
+       byte.
+     - ``sme:test=workload``, packet lengths not multiples of eight,
+       ``FIGURE bytes_per_cycle`` at least 7.99
+   * - DR-3
+     - A packet ends in ".exe" and the next packet comes 2,000 cycles later,
+       so the terminal node is read late or never. A lane that advances on a
+       missing byte kills walks across a late beat.
+     - Serious
+     - After a packet's last byte the lane advances with empty slots. In
+       mid-packet it holds its walks. A level reports on the first read of a
+       node, held or not.
+     - ``matcher:test=lastbyte``
+   * - DR-4
+     - Pattern "abc" and payload "abcq". A stage gated by the previous hit
+       alone keeps a stale valid bit over undefined SRAM data and repeats the
+       match.
+     - Serious
+     - A level's clock gate is enabled by the previous level's hit or its own
+       valid walk, so the stage empties.
+     - ``matcher:test=isolated``, ``sme:test=isolated``, duplicates checked
+   * - DR-5
+     - Four children at one node, or 2,048 random 8-byte patterns, can't be
+       loaded.
+     - Serious
+     - Load rules stated: 1 to 9 bytes, at most three next bytes after any
+       prefix, at most 256 prefixes of each length. The model's compiler
+       refuses other sets. Capacity is 2,048 pattern IDs.
+     - Model tests of a four-child node and a 257-node level,
+       ``sme:test=limits``
+   * - DR-6
+     - A walk that needs three more bytes enters the shared queue, its lane
+       stalls on reports and the other lane fills the queue: deadlock.
+     - Serious
+     - Each lane gathers a walk's deep bytes before the queue, and only
+       complete walks enter it, so the queue always drains.
+     - ``matcher:test=handoff_bp``
+   * - DR-7
+     - A core-only reset moves the Gray write pointer by several bits at
+       once, and an egress-only reset leaves stale entries visible.
+     - Serious
+     - A reset bridge takes each reset into the other domain. Either reset
+       clears both pointer sets and drops the FIFO's contents, and no record
+       is presented until both sides are clear.
+     - ``sme:test=core_reset``, ``sme:test=egress_reset``
+   * - DR-8
+     - Replacing a pattern writes two levels in turn, and a walk between the
+       writes reports a pattern that the payload doesn't hold.
+     - Serious
+     - A configuration packet is a fence that waits until everything ahead
+       has drained. An unfinished packet is ended at the fence. Lane enables
+       change at packet boundaries.
+     - ``sme:test=replace``, ``matcher:test=fence``
+   * - DR-9
+     - If every deep walk ended a pattern, the full-load run would need 1.0
+       records per cycle against an egress of 0.8.
+     - Serious
+     - The full-load stream ends at most about 0.75 patterns per cycle, most
+       deep walks ending at a mismatch.
+     - ``sme:test=workload``, ``FIGURE records_per_cycle``
+   * - DR-10
+     - Bumps at a 50 um pitch for each rail give twice the feed points that a
+       50 um array allows.
+     - Serious
+     - One 50 um array with VDD and VSS in a checkerboard. The drop budget is
+       2.0% at the top and 0.4% in each partition.
+     - The top's ``ir`` check with generated sources and the bump-pattern
+       script, in the first full layout pass (not run yet)
+   * - DR-11
+     - Cell ceilings of twice the estimates let oversized netlists pass.
+     - Not adopted
+     - The requirements' counts are estimates. Size is held by the 52%
+       partition utilization and the floorplan check.
+     - Cell counts at first synthesis in the plan, floorplan check script
+   * - DR-12
+     - Six local levels need a fourth SRAM row and a band too low for the
+       pattern table.
+     - Minor
+     - The plan's sizes are for five local levels, with the die about 440 um
+       tall at six.
+     - Floorplan derivation in the plan for the chosen ``LOCAL_LEVELS``
+   * - DR-13
+     - With node-terminal words, level 9 only reads its node, so a walk
+       compares three more bytes, not four.
+     - Minor
+     - The hand-off carries exactly the bytes that the deep levels compare.
+     - ``matcher:test=packet_ends``, ``sme:test=limits`` with 9-byte
+       patterns
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R2-1
+     - The egress FIFO is empty with both pointers at 5 and only the core is
+       reset. The cleared write pointer reaches the egress side before the
+       reset clears the read pointer, so for one egress cycle the reader sees
+       a false entry and presents it.
+     - Serious
+     - On a reset of either domain the read side stops and acknowledges
+       first, then the write pointer is cleared, and reads resume only once
+       both pointers are clear and their synchronized copies have settled.
+     - ``sme:test=reset_phase``, core resets at ten or more phases of
+       ``egress_clk``
+   * - R2-2
+     - A payload beat arrives between the header and the last beat of a
+       configuration packet, and its lane reads tables that are half written.
+     - Serious
+     - The beats of a configuration packet must be consecutive. A payload
+       beat between them is accepted and discarded whole.
+     - ``sme:test=replace``, model test of the discarded beat
+   * - R2-3
+     - 22 bits for sequence number and offset leave 6 bits of sequence for
+       long packets. A record held in the egress FIFO can't be told from one
+       of a packet 64 packets later.
+     - Serious
+     - Maximum packet length 16,384 bytes, 14-bit offset, 8-bit sequence
+       number. At each wrap to 0 the lane waits until its earlier records are
+       written, and a marker record with the reserved entry is sent before
+       the next packet's records.
+     - ``sme:test=wrap``, model test of the marker
+   * - R2-4
+     - Packet A ends with a 6-byte pattern on the byte before packet B's
+       first byte, and then the lane waits for B's second byte. A's walk
+       stays in the gathering pipeline, so its record waits without limit.
+     - Serious
+     - A gathered walk whose packet has ended is complete and moves to the
+       hand-off queue even while its lane holds.
+     - ``matcher:test=packet_ends``

@@ -1,0 +1,669 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import itertools
+import os
+import pathlib
+import random
+import shutil
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from coati_model import (EVENT_CORE_RESET, EVENT_EGRESS_RESET, EVENT_END, EVENT_FENCE, EVENT_RESET,
+                         LaneByte, PartitionModel, compile_trie, config_packets, image_writes,
+                         lane_enable_packet, partition_writes, run_top)
+from coati_model.casefiles import write_counts, write_hex
+from coati_model.patterns import entry_table, random_pattern_set
+from coati_model.stream import packet_stream, payload_beat, round_robin
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+# Pattern sets
+
+def numbered(texts, rng, first_id=0):
+    """Give each pattern a distinct ID from a shuffled block starting at first_id."""
+    texts = sorted(set(texts))
+    ids = list(range(first_id, first_id + len(texts)))
+    rng.shuffle(ids)
+    return list(zip(texts, ids))
+
+
+def periodic_pattern(rng, alphabet, period, window):
+    """A string whose cyclic windows of the given length are all distinct."""
+    for _ in range(100000):
+        text = bytearray()
+        seen = set()
+        while len(text) < period:
+            choices = [byte for byte in alphabet
+                       if len(text) + 1 < window or bytes(text[1 - window:] + bytes([byte])) not in seen]
+            if not choices:
+                break
+            text.append(rng.choice(choices))
+            if len(text) >= window:
+                seen.add(bytes(text[-window:]))
+        if len(text) < period:
+            continue
+        cyclic = text + text[:window - 1]
+        windows = {bytes(cyclic[k:k + window]) for k in range(period)}
+        if len(windows) == period:
+            return bytes(text)
+    raise RuntimeError("no periodic payload found")
+
+
+class Workload:
+    """Full-load pattern set and payload.
+
+    Every 5-byte string over "abc" is a level 5 node, so every walk on the
+    periodic payload reaches level 5. Exactly one phase in eight of the
+    64-byte period has a level 5 child, so each lane hands off one walk in
+    eight. The eight surviving phases end at levels 6 to 9 in a fixed mix.
+    """
+
+    PERIOD = 64
+    SURVIVOR_PHASE = 5
+    LOCAL_MATCH_PHASE = 25
+    FATES = ["9", "6x", "8", "7x", "9", "6x", "8", "7x"]
+
+    def __init__(self, seed):
+        rng = random.Random(seed)
+        self.alphabet = b"abc"
+        self.period = periodic_pattern(rng, self.alphabet, self.PERIOD, 5)
+        texts = []
+        windows = set()
+        for phase in range(self.PERIOD):
+            window = self.cyclic(phase, 9)
+            windows.add(window[:5])
+            if phase % 8 == self.SURVIVOR_PHASE:
+                fate = self.FATES[phase // 8]
+                if fate == "9":
+                    texts.append(window)
+                elif fate == "8":
+                    texts.append(window[:8])
+                elif fate == "7x":
+                    texts.append(window[:7] + b"z")
+                else:
+                    texts.append(window[:6] + b"z")
+            elif phase == self.LOCAL_MATCH_PHASE:
+                texts.append(window[:5])
+            else:
+                texts.append(window[:5] + b"y")
+
+        # fill levels 1 to 5 with strings the payload never holds
+        for letters in itertools.product(self.alphabet, repeat=5):
+            if bytes(letters) not in windows:
+                texts.append(bytes(letters))
+        self.patterns = numbered(texts, rng)
+        self.table = entry_table(rng)
+        self.tables = compile_trie(self.patterns, self.table)
+
+    def cyclic(self, phase, length):
+        return bytes(self.period[(phase + k) % self.PERIOD] for k in range(length))
+
+
+def cut_packets(rng, data, low, high, avoid_multiple=8):
+    """Cut data into packets of low to high bytes, none a multiple of avoid_multiple long."""
+    for _ in range(1000):
+        lengths = []
+        remaining = len(data)
+        while remaining > high:
+            length = rng.randint(low, high)
+            while length % avoid_multiple == 0:
+                length = rng.randint(low, high)
+            lengths.append(length)
+            remaining -= length
+        lengths.append(remaining)
+        if remaining >= 1 and remaining % avoid_multiple != 0:
+            packets = []
+            position = 0
+            for length in lengths:
+                packets.append(data[position:position + length])
+                position += length
+            return packets
+    raise RuntimeError("cannot cut packets")
+
+
+def random_packets(rng, alphabet, count, low, high):
+    return [bytes(rng.choice(alphabet) for _ in range(rng.randint(low, high))) for _ in range(count)]
+
+
+def filler(rng, alphabet, length, patterns):
+    """Random bytes that hold no pattern of the set."""
+    text = bytearray()
+    while len(text) < length:
+        candidate = text + bytes([rng.choice(alphabet)])
+        if not any(candidate.endswith(pattern) for pattern, _ in patterns):
+            text = candidate
+    return bytes(text)
+
+
+def mixed_set(rng, count=120):
+    """Random patterns of 3 to 9 bytes over "abcd", for payload over "abcdef"."""
+    return random_pattern_set(rng, b"abcd", count, min_length=3)
+
+
+# Partition cases
+
+class LaneFiles:
+    """Builds the two lane files of a partition run with their shared events."""
+
+    def __init__(self):
+        self.lanes = [[], []]
+        self.pending = [None, None]
+
+    def packets(self, lane, packets, gaps=None):
+        for packet in packets:
+            for index, byte in enumerate(packet):
+                item = LaneByte(byte, index == len(packet) - 1)
+                if gaps is not None:
+                    item.gap = gaps()
+                self.add(lane, item)
+
+    def add(self, lane, item):
+        if self.pending[lane] is not None:
+            item.event = self.pending[lane]
+            self.pending[lane] = None
+        self.lanes[lane].append(item)
+
+    def unfinished(self, lane, data):
+        """Bytes of a packet that is not ended here."""
+        for byte in data:
+            self.add(lane, LaneByte(byte))
+
+    def event(self, kind):
+        if self.pending != [None, None]:
+            raise ValueError("two events without a byte between them")
+        self.pending = [kind, kind]
+
+    def finish(self):
+        if self.pending != [None, None]:
+            raise ValueError("an event has no byte after it")
+        return [lane + [LaneByte(event=EVENT_END)] for lane in self.lanes]
+
+
+def write_matcher(out, name, groups, lanes):
+    results = PartitionModel(groups).run(lanes)
+    folder = out / f"matcher_{name}"
+    folder.mkdir(parents=True)
+    config = [data | address << 64 | table << 72 | group << 76
+              for group, writes in enumerate(groups) for table, address, data in writes]
+    write_hex(folder / "config.hex", 80, config)
+    for lane in range(2):
+        if any(item.gap > 255 for item in lanes[lane]):
+            raise ValueError(f"{name}: gap over 255")
+        if any(walk.segment > 7 for walk in results[lane].handoffs):
+            raise ValueError(f"{name}: more than 8 segments")
+        write_hex(folder / f"lane{lane}.hex", 24, [item.encode() for item in lanes[lane]])
+        write_hex(folder / f"reports{lane}.hex", 96, [bundle.encode() for bundle in results[lane].bundles])
+        write_hex(folder / f"handoff{lane}.hex", 64, [walk.encode() for walk in results[lane].handoffs])
+    write_counts(folder, [len(config), len(lanes[0]), len(lanes[1]), len(results[0].bundles),
+                          len(results[1].bundles), len(results[0].handoffs), len(results[1].handoffs),
+                          len(groups)])
+
+    # report sizes and rates
+    cycles = max(result.bytes for result in results)
+    handoffs = sum(len(result.handoffs) for result in results)
+    bundles = sum(len(result.bundles) for result in results)
+    optional = sum(item.optional for result in results for item in result.bundles + result.handoffs)
+    print(f"matcher_{name}: {len(config)} writes in {len(groups)} groups, "
+          f"bytes {results[0].bytes}+{results[1].bytes}, packets {results[0].packets}+{results[1].packets}, "
+          f"bundles {len(results[0].bundles)}+{len(results[1].bundles)}, "
+          f"hand-offs {len(results[0].handoffs)}+{len(results[1].handoffs)}, optional {optional}")
+    return results, cycles, handoffs, bundles
+
+
+def matcher_workload(out):
+    design = Workload(seed=11)
+    rng = random.Random(12)
+    files = LaneFiles()
+    for lane, phase in ((0, 0), (1, 24)):
+        files.packets(lane, cut_packets(rng, design.cyclic(phase, 2496), 97, 383))
+    results, cycles, handoffs, bundles = write_matcher(out, "workload", [partition_writes(design.tables)],
+                                                       files.finish())
+    level5 = sum(result.stats.reads[5] for result in results) / 2
+    print(f"  per lane and cycle: {level5 / cycles:.3f} walks reach level 5, "
+          f"{handoffs / 2 / cycles:.3f} hand-offs, {bundles / 2 / cycles:.3f} bundles")
+
+
+def matcher_nested(out):
+    rng = random.Random(21)
+    patterns = numbered([b"a" * length for length in range(1, 6)] + [b"abc", b"bc", b"c", b"ca"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+    for lane in range(2):
+        packets = []
+        for _ in range(24):
+            packet = bytearray()
+            while len(packet) < rng.randint(20, 100):
+                packet += b"a" * rng.randint(1, 30)
+                packet += bytes(rng.choice(b"bcxq") for _ in range(rng.randint(1, 3)))
+            packets.append(bytes(packet))
+        gaps = (lambda: 0) if lane == 0 else (lambda: rng.choice([0] * 12 + [1, 2, 5]))
+        files.packets(lane, packets, gaps)
+    write_matcher(out, "nested", [partition_writes(tables)], files.finish())
+
+
+def matcher_contention(out):
+    rng = random.Random(31)
+    texts = [bytes(letters) for letters in itertools.product(b"ab", repeat=7)] + [b"abab", b"bbb", b"ba"]
+    tables = compile_trie(numbered(texts, rng), entry_table(rng))
+    files = LaneFiles()
+    for lane in range(2):
+        files.packets(lane, random_packets(rng, b"ab", 30, 10, 80))
+    write_matcher(out, "contention", [partition_writes(tables)], files.finish())
+
+
+def matcher_lastbyte(out):
+    rng = random.Random(41)
+    patterns = numbered([b"exe", b".exe", b"abc", b"def", b"cd", b"abcdef"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+
+    # lane 0: gaps inside "abc|def", last packet ends in ".exe"
+    gaps = {3: 40, 4: 1, 6: 17}
+    packet = b"xxabcdefxx"
+    for index, byte in enumerate(packet):
+        files.add(0, LaneByte(byte, index == len(packet) - 1, gap=gaps.get(index, 0)))
+    files.packets(0, [b"GET /a/b/c.exe", b"qqq"])
+    files.packets(0, [b"setup.exe"], gaps=lambda: 3)
+    files.packets(0, [b"run.exe"])
+
+    # lane 1: a match on a packet's last byte before a long gap, last packet ends in "abcdef"
+    files.packets(1, [b"zzzabc"])
+    files.add(1, LaneByte(ord("q"), gap=200))
+    files.unfinished(1, b"ab")
+    files.add(1, LaneByte(ord("c"), True, gap=60))
+    files.unfinished(1, b"qqabcde")
+    files.add(1, LaneByte(ord("f"), True, gap=30))
+    write_matcher(out, "lastbyte", [partition_writes(tables)], files.finish())
+
+
+def matcher_isolated(out):
+    rng = random.Random(51)
+    patterns = numbered([b"abc", b"xyzuvwst", b"k", b"mno"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+    for lane in range(2):
+        packets = []
+        for text in (b"abcq", b"xyzuvwst", b"k", b"mno", b"abc"):
+            packets.append(filler(rng, b"abxymn", 5, patterns) + text
+                           + filler(rng, b"abxymnuvz", 300, patterns))
+        if lane == 1:
+            packets.reverse()
+        files.packets(lane, packets)
+    write_matcher(out, "isolated", [partition_writes(tables)], files.finish())
+
+
+def matcher_handoff_bp(out):
+    rng = random.Random(61)
+    patterns = numbered([b"a" * length for length in range(1, 6)] + [b"a" * 9], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+    for lane in range(2):
+        files.packets(lane, [b"a" * rng.randint(150, 250) for _ in range(5)])
+    write_matcher(out, "handoff_bp", [partition_writes(tables)], files.finish())
+
+
+def matcher_packet_ends(out):
+    rng = random.Random(71)
+    patterns = numbered([b"abcdef", b"abcdefg", b"abcdefghi", b"cde"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+
+    # walks that end 0, 1, 2, 3 and more bytes after the level 5 hit
+    files.packets(0, [b"zzabcdef", b"zabcdefg", b"abcdefgh", b"zzabcdefghi", b"abcdefghiz"])
+
+    # packet A ends on "abcdef", the next packet's first byte follows, then a long gap
+    files.packets(0, [b"qqabcdef"])
+    files.add(0, LaneByte(ord("g")))
+    files.add(0, LaneByte(ord("h"), gap=250))
+    files.packets(0, [b"ij", b"abcdef"])
+
+    # lane 1: gaps inside the gathered bytes
+    files.packets(1, [b"abcdef"])
+    packet = b"xabcdefghi"
+    for index, byte in enumerate(packet):
+        files.add(1, LaneByte(byte, index == len(packet) - 1, gap={7: 30, 8: 5, 9: 90}.get(index, 0)))
+    files.packets(1, [b"abcdefg", b"abcdefgh"])
+    files.add(1, LaneByte(ord("z"), True, gap=120))
+    write_matcher(out, "packet_ends", [partition_writes(tables)], files.finish())
+
+
+def matcher_random(out):
+    rng = random.Random(81)
+    patterns = random_pattern_set(rng, b"abcd", 200)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+    for lane in range(2):
+        packets = random_packets(rng, b"abcde", 30, 1, 100)
+        files.packets(lane, packets, gaps=lambda: rng.choice([0] * 20 + [1, 2, 3, 9, 20]))
+    write_matcher(out, "random", [partition_writes(tables)], files.finish())
+
+
+def matcher_fence(out):
+    rng = random.Random(91)
+    # "dcba" would match only across the fence that cuts lane 0's packet
+    sets = [random_pattern_set(rng, b"abcd", 80, min_length=2, required=[b"dcba", b"cb"] if group else [])
+            for group in range(3)]
+    table = entry_table(rng)
+    groups = [partition_writes(compile_trie(patterns, table)) for patterns in sets]
+    files = LaneFiles()
+    for lane in range(2):
+        files.packets(lane, random_packets(rng, b"abcde", 8, 5, 60))
+    files.event(EVENT_FENCE)
+    for lane in range(2):
+        files.packets(lane, random_packets(rng, b"abcde", 8, 5, 60))
+    files.unfinished(0, b"xxdc")
+    files.event(EVENT_FENCE)
+    files.packets(0, [b"ba" + bytes(rng.choice(b"abcde") for _ in range(30))])
+    files.packets(1, random_packets(rng, b"abcde", 1, 5, 60))
+    for lane in range(2):
+        files.packets(lane, random_packets(rng, b"abcde", 8, 5, 60))
+    write_matcher(out, "fence", groups, files.finish())
+
+
+def matcher_reset(out):
+    rng = random.Random(101)
+    patterns = random_pattern_set(rng, b"abcd", 120, min_length=2)
+    tables = compile_trie(patterns, entry_table(rng))
+    files = LaneFiles()
+    for cut_lanes in ((0,), (0, 1), ()):
+        for lane in range(2):
+            files.packets(lane, random_packets(rng, b"abcde", 6, 10, 60))
+        for lane in cut_lanes:
+            files.unfinished(lane, bytes(rng.choice(b"abcd") for _ in range(25)))
+        files.event(EVENT_RESET)
+    for lane in range(2):
+        files.packets(lane, random_packets(rng, b"abcde", 6, 10, 60))
+    write_matcher(out, "reset", [partition_writes(tables)], files.finish())
+
+
+# Engine top cases
+
+def config_beats(tables, full=False):
+    return [beat for packet in config_packets(image_writes(tables, full=full)) for beat in packet]
+
+
+def write_sme(out, name, beats):
+    result = run_top(beats)
+    folder = out / f"sme_{name}"
+    folder.mkdir(parents=True)
+    for beat in beats:
+        if beat.gap > 255:
+            raise ValueError(f"{name}: gap over 255")
+    records = result.all_records()
+    if any(record.segment > 15 for record in records):
+        raise ValueError(f"{name}: more than 16 segments")
+    write_hex(folder / "ingress.hex", 96, [beat.encode() for beat in beats])
+    write_hex(folder / "expected.hex", 80, [record.encode() for record in records])
+    write_counts(folder, [len(beats), len(records)])
+
+    # report sizes
+    markers = sum(record.length == 0 for record in records)
+    optional = sum(record.optional for record in records)
+    print(f"sme_{name}: {len(beats)} beats ({result.config_beats} configuration, "
+          f"{result.payload_beats} payload, {result.discarded_beats} discarded), {len(records)} records "
+          f"({markers} markers, {optional} optional), packets per lane {result.lane_packets}")
+    return result
+
+
+def lane_streams(packets):
+    return {lane: packet_stream(packets[lane]) for lane in packets if packets[lane]}
+
+
+def with_event(beats, event):
+    beats[0].event = event
+    return beats
+
+
+def sme_workload_beats(design, rng, random_bytes=False):
+    packets = {}
+    for lane in range(8):
+        if random_bytes:
+            data = bytes(rng.getrandbits(8) for _ in range(1600))
+        else:
+            data = design.cyclic(8 * lane, 1600)
+        packets[lane] = cut_packets(rng, data, 97, 383)
+    return config_beats(design.tables) + round_robin(lane_streams(packets))
+
+
+def sme_workload(out):
+    design = Workload(seed=11)
+    result = write_sme(out, "workload", sme_workload_beats(design, random.Random(111)))
+    cycles = 1600
+    records = len(result.all_records())
+    print(f"  per cycle: {result.stats.reads[5] / 8 / cycles:.3f} level 5 walks per lane, "
+          f"{result.stats.handoffs / cycles:.3f} hand-offs, "
+          f"deep reads {[round(result.stats.reads[level] / cycles, 3) for level in range(6, 10)]}, "
+          f"{records / cycles:.3f} records")
+
+
+def sme_random_payload(out):
+    design = Workload(seed=11)
+    write_sme(out, "random_payload", sme_workload_beats(design, random.Random(121), random_bytes=True))
+
+
+def sme_idle(out):
+    write_sme(out, "idle", config_beats(Workload(seed=11).tables))
+
+
+def mixed_traffic(rng, lanes=range(8), count=6, low=20, high=90):
+    packets = {lane: random_packets(rng, b"abcdef", count, low, high) for lane in lanes}
+    return round_robin(lane_streams(packets), width=lambda lane: rng.choice([8] * 6 + [3, 5]))
+
+
+def mixed_traffic_cut(rng, cut, lanes=range(8), count=6):
+    """Traffic whose last packet in each lane of cut stays unfinished."""
+    packets = {lane: random_packets(rng, b"abcdef", count, 20, 90) for lane in lanes}
+    streams = lane_streams(packets)
+    for lane in cut:
+        streams[lane] = streams[lane] + [(rng.choice(b"abcd"), False) for _ in range(rng.randint(5, 20))]
+    return round_robin(streams)
+
+
+def sme_core_reset(out):
+    rng = random.Random(131)
+    tables = compile_trie(mixed_set(rng), entry_table(rng))
+    beats = config_beats(tables) + lane_enable_packet(0xF7)
+    beats += mixed_traffic_cut(rng, cut=(0, 4, 6))
+    beats += with_event(mixed_traffic(rng), EVENT_CORE_RESET)
+    write_sme(out, "core_reset", beats)
+
+
+def sme_egress_reset(out):
+    rng = random.Random(141)
+    tables = compile_trie(mixed_set(rng), entry_table(rng))
+    beats = config_beats(tables)
+    beats += mixed_traffic_cut(rng, cut=(1, 2, 7))
+    beats += with_event(mixed_traffic(rng), EVENT_EGRESS_RESET)
+    write_sme(out, "egress_reset", beats)
+
+
+def sme_replace(out):
+    rng = random.Random(151)
+    table = entry_table(rng)
+    old = compile_trie(mixed_set(rng), table)
+    new = compile_trie(mixed_set(rng), table)
+    beats = config_beats(old)
+    beats += mixed_traffic_cut(rng, cut=(2,))
+
+    # one payload beat between the header and the first data beat
+    replacement = config_beats(new)
+    stray = payload_beat(5, [(byte, False) for byte in b"abcdabcd"])
+    beats += replacement[:1] + [stray] + replacement[1:]
+    beats += mixed_traffic(rng)
+    write_sme(out, "replace", beats)
+
+
+def limits_set(rng):
+    """Every level from 5 to 9 holds 256 nodes, many nodes have three children, IDs end at 2047."""
+    counts = [4, 12, 36, 108, 256, 256, 256, 256, 256]
+    prefixes = [[bytes([0x00]), bytes([0xFF]), b"a", b"b"]]
+    for count in counts[1:]:
+        parents = prefixes[-1]
+        children = [1] * len(parents)
+        extra = count - len(parents)
+        while extra > 0:
+            index = rng.randrange(len(parents))
+            if children[index] < 3:
+                children[index] += 1
+                extra -= 1
+        layer = []
+        for parent, width in zip(parents, children):
+            layer.extend(parent + bytes([label]) for label in rng.sample(range(256), width))
+        prefixes.append(layer)
+    prefixes.insert(0, [])
+    texts = list(prefixes[9])
+    for level in range(1, 9):
+        texts.extend(prefix for prefix in prefixes[level] if rng.random() < 0.08)
+    texts = sorted(set(texts))
+    ids = list(range(2048 - len(texts), 2048))
+    rng.shuffle(ids)
+    return list(zip(texts, ids))
+
+
+def sme_limits(out):
+    rng = random.Random(161)
+    patterns = limits_set(rng)
+    table = entry_table(rng)
+    table[2047] = (1 << 39) - 2
+    tables = compile_trie(patterns, table)
+    full_levels = [level for level in range(1, 10) if tables.node_counts[level] == 256]
+    three = sum(1 for word in tables.levels[4] if word >> 48 & 7 == 7)
+    ids = [pattern_id for _, pattern_id in patterns]
+    print(f"  limits: node counts {tables.node_counts[1:]}, full levels {full_levels}, "
+          f"{three} level 4 nodes with three children, {len(patterns)} patterns, IDs {min(ids)} to {max(ids)}")
+    texts = [text for text, _ in patterns]
+    long_texts = [text for text in texts if len(text) == 9]
+    highest = next(text for text, pattern_id in patterns if pattern_id == 2047)
+    packets = {}
+    for lane in range(8):
+        packets[lane] = []
+        for _ in range(6):
+            packet = bytearray(highest if not packets[lane] else b"")
+            for _ in range(rng.randint(1, 4)):
+                packet += rng.choice(long_texts if rng.random() < 0.7 else texts)
+                packet += bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 6)))
+            packets[lane].append(bytes(packet))
+    beats = config_beats(tables) + round_robin(lane_streams(packets))
+    write_sme(out, "limits", beats)
+
+
+def sme_contention(out):
+    rng = random.Random(171)
+    patterns = numbered([b"aaaaaa", b"aaaaaaaaa", b"aaaaaab", b"aaaaaaab", b"bbbbbbbbb", b"aab"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    beats = config_beats(tables)
+    for _ in range(4):
+        packets = {}
+        for lane in range(8):
+            burst = b"a" * rng.randint(10, 30) + b"b" + b"b" * rng.randint(0, 10)
+            packets[lane] = [burst + bytes(rng.choice(b"cdef") for _ in range(rng.randint(20, 60)))]
+        beats += round_robin(lane_streams(packets))
+    write_sme(out, "contention", beats)
+
+
+def sme_lanes(out):
+    rng = random.Random(181)
+    tables = compile_trie(mixed_set(rng), entry_table(rng))
+    beats = config_beats(tables)
+    beats += mixed_traffic_cut(rng, cut=(2,), count=3)
+    beats += lane_enable_packet(0b11011011)
+    beats += mixed_traffic(rng, count=3)
+    beats += lane_enable_packet(0b11111110)
+    beats += mixed_traffic(rng, count=3)
+    beats += lane_enable_packet(0xFF)
+    beats += mixed_traffic(rng, count=3)
+    write_sme(out, "lanes", beats)
+
+
+def sme_wrap(out):
+    rng = random.Random(191)
+    patterns = numbered([b"a", b"ab", b"abc", b"bx", b"abxyabxya"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    packets = {}
+    for lane in range(8):
+        count = 600 if lane in (0, 5) else (270 if lane == 3 else 20)
+        packets[lane] = random_packets(rng, b"abxyz", count, 1, 4)
+    beats = config_beats(tables) + round_robin(lane_streams(packets))
+    write_sme(out, "wrap", beats)
+
+
+def sme_isolated(out):
+    rng = random.Random(201)
+    patterns = numbered([b"abc", b"xyzuvwst", b"k", b"mnopqrstu", b"mnopqr"], rng)
+    tables = compile_trie(patterns, entry_table(rng))
+    packets = {}
+    for lane in range(8):
+        text = [b"abcq", b"xyzuvwst", b"k", b"mnopqrstu", b"mnopqrs"][lane % 5]
+        before = filler(rng, b"abxymn", 3, patterns)
+        packets[lane] = [before + text + filler(rng, b"abxymnopuvz", 400, patterns)]
+    beats = config_beats(tables) + round_robin(lane_streams(packets))
+    write_sme(out, "isolated", beats)
+
+
+def sme_reset_phase(out):
+    rng = random.Random(211)
+    tables = compile_trie(mixed_set(rng), entry_table(rng))
+    beats = config_beats(tables) + mixed_traffic(rng, count=2)
+    for round_number in range(12):
+        traffic = mixed_traffic_cut(rng, cut=(round_number % 8, 7 - round_number % 8), count=3)
+        beats += with_event(traffic, EVENT_CORE_RESET)
+    beats += mixed_traffic(rng, count=1)
+    write_sme(out, "reset_phase", beats)
+
+
+CASES = {
+    "matcher_workload": matcher_workload,
+    "matcher_nested": matcher_nested,
+    "matcher_contention": matcher_contention,
+    "matcher_lastbyte": matcher_lastbyte,
+    "matcher_isolated": matcher_isolated,
+    "matcher_handoff_bp": matcher_handoff_bp,
+    "matcher_packet_ends": matcher_packet_ends,
+    "matcher_random": matcher_random,
+    "matcher_fence": matcher_fence,
+    "matcher_reset": matcher_reset,
+    "sme_workload": sme_workload,
+    "sme_random_payload": sme_random_payload,
+    "sme_idle": sme_idle,
+    "sme_core_reset": sme_core_reset,
+    "sme_egress_reset": sme_egress_reset,
+    "sme_replace": sme_replace,
+    "sme_limits": sme_limits,
+    "sme_contention": sme_contention,
+    "sme_lanes": sme_lanes,
+    "sme_wrap": sme_wrap,
+    "sme_isolated": sme_isolated,
+    "sme_reset_phase": sme_reset_phase,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="case folder")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    names = args.names or list(CASES)
+
+    # clear the generated folders first, so a dropped case leaves nothing behind
+    out.mkdir(parents=True, exist_ok=True)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        shutil.rmtree(out / name, ignore_errors=True)
+    if not args.names:
+        for folder in sorted(out.iterdir()):
+            if folder.is_dir() and folder.name not in CASES:
+                shutil.rmtree(folder)
+
+    for name in names:
+        CASES[name](out)
+    print(f"wrote {len(names)} cases into {os.path.relpath(out)}")
+
+
+if __name__ == "__main__":
+    main()
