@@ -1,0 +1,379 @@
+Coati-SME design plan
+=====================
+
+Coati-SME is the literal string-match engine of the packet inspection
+processor. It finds every occurrence of up to 2,048 pattern IDs in eight
+interleaved packet streams at eight bytes per 1.0 GHz ``core_clk`` cycle, and
+sends one 64-bit match record per occurrence on an 800 MHz egress stream. It
+is built in ASAP7 as two levels: the matcher partition ``coati_matcher``,
+hardened once and placed four times, and the engine top ``coati_sme``. The
+ports, formats and ordering rules are in the interface specification
+(``doc/interface.rst``). This page is the design behind them: units and
+pipeline, memories, clocks and resets, gating, scan, the floorplan of both
+levels, and the budgets that size them.
+
+The design
+----------
+
+Each of the eight lanes takes one payload byte per cycle and starts a walk at
+every byte of a packet, so the trie needs no failure transitions. The trie has
+ten levels. Level 0 is the lane's root table, indexed by the walk's first
+byte. Levels 1 to 9 hold one node per 64-bit word and 256 nodes a level. A
+node stands for the prefix that leads to it. Its match flag and pattern ID
+belong to the node itself, so a node at level d ends a pattern of d bytes and
+patterns are 1 to 9 bytes long. A walk at level d reads its node's word,
+reports a match if the flag is set, compares the lane's current byte with the
+node's three labels and, on a hit, addresses the child at level d+1 in the
+next cycle.
+
+Every level is its own pipeline stage with its own SRAM, and the current byte
+is broadcast to all levels of a lane. Access counts fall by orders of
+magnitude with depth (Adaptive Frequency Scaling for Efficient Power
+Management in Pipelined Deep Packet Inspection Systems, Section III.1 and
+Fig. 4). The engine uses that through a clock gate and an SRAM enable per
+level rather than through per-stage clock scaling.
+
+Levels 0 to ``LOCAL_LEVELS`` (5) are replicated in every lane, inside the
+partitions. Levels 6 to 9 are shared by all lanes in the top, behind a
+four-way arbiter that takes one walk per cycle. A walk that survives level 5
+first collects the bytes that the deep levels still compare. That is three
+bytes, because level 9 only reads its node and has no label to compare.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level
+     - Unit (module)
+     - Function
+   * - top
+     - ingress (``coati_ingress``)
+     - Registered ``s_axis_tready`` with a four-credit skid, routes payload
+       beats by ``tdest`` and configuration beats to the decoder
+   * - top
+     - lane feeder x8 (``coati_lane_feeder``)
+     - Four beats of buffer, one byte per cycle onto ``lane_in_``, lane
+       enable at packet boundaries, packet count for the sequence marker
+   * - top
+     - configuration decoder (``coati_config_decoder``)
+     - The fence, then one table write per data beat
+   * - top
+     - hand-off arbiter (``coati_handoff_arbiter``)
+     - Round robin over the four partitions, one walk per cycle, a two-entry
+       skid per partition behind a registered ``handoff_ready``
+   * - top
+     - deep level x4 (``coati_deep_level``)
+     - Levels 6 to 9, one stage and one 256x64 SRAM each, comparing the
+       walk's own bytes
+   * - top
+     - deep report queue (``coati_deep_report_queue``)
+     - Eight entries, each one deep cycle's reports
+   * - top
+     - report merge (``coati_report_merge``)
+     - Serializes lane bundles, deep reports and markers, reads the pattern
+       table, builds records
+   * - top
+     - egress FIFO (``coati_egress_fifo``)
+     - 16 records, Gray pointers, two-flop synchronizers
+   * - top
+     - reset synchronizers and bridge (``coati_core_reset``,
+       ``coati_reset_bridge``)
+     - One synchronizer per domain, the FIFO clear handshake
+   * - top
+     - register slices (``coati_slice``)
+     - Gated pipeline registers on every path that crosses the band
+   * - partition
+     - lane x2 (``coati_lane``)
+     - Input stage and broadcast register, root stage, five level stages,
+       gathering pipeline, report FIFO, credit
+   * - partition
+     - hand-off queue (``coati_handoff_queue``)
+     - 16 complete walks, eight per lane, and an output register
+   * - partition
+     - configuration port (``coati_matcher``)
+     - Writes the partition's twelve SRAMs, both lanes alike
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The table follows one byte b, accepted on ``lane_in_`` in cycle 0, that ends
+a 2-byte pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - What happens
+   * - 0
+     - b is accepted on ``lane_in_``.
+   * - 1
+     - b is in the input register. The root SRAM is addressed with b, and the
+       byte before b is in the broadcast register.
+   * - 2
+     - b is in the broadcast register. Level 1 compares b against the node of
+       the walk that started on the byte before it, and on a hit addresses
+       level 2. The root's word for b addresses level 1 for the walk that
+       starts on b.
+   * - 3
+     - Level 2 reads the node, whose match flag is set. The bundle for b is
+       written into the report FIFO's output register.
+   * - 4
+     - The bundle is presented on ``report_``.
+
+A bundle with k bundles ahead of it is presented in cycle 4 + k, so the
+8-cycle latency of the interface specification allows at most four bundles
+ahead. The report FIFO has four entries and an output register. The lane
+raises ``lane_in_ready`` only while the bundles it holds, less the one
+leaving, plus one possible bundle for each byte in the broadcast register,
+the input register, the byte taken now and the byte that may arrive next
+cycle, fit in those five places. At one bundle per cycle this sum is exactly
+five, so a lane that finds a match on every byte does not stall while
+``report_`` moves every cycle.
+
+In mid-packet a lane without a byte holds its walks. Their registers keep
+their values and every SRAM of a held walk reads the same address again,
+because the SRAM's output is undefined after a cycle without enable. A walk
+that hit in the last compare still moves down one level and is read in the
+held cycle, and a level reports only on the first read of a word, so a hold
+delays no report. After a packet's last byte the lane advances with empty
+slots, so its stages empty and their clocks stop. A walk whose last compared
+byte ended its packet carries an ended flag and compares nothing more.
+
+A walk that hits at level 5 enters a three-stage gathering pipeline, which
+collects the bytes that levels 6, 7 and 8 compare from the following slots.
+It is complete when it holds all three, or at once when its packet has ended,
+and it then moves to the hand-off queue even while the lane holds. Only
+complete walks enter the queue, so the queue drains whatever the lanes do.
+Each lane may hold eight entries of it. A lane raises ``lane_in_ready`` only
+while its entries, its gathering walks, a possible level 5 hit and one
+possible walk for each byte in flight fit in its eight. At full load, with
+one walk in eight surviving level 5 and the arbiter taking one walk from the
+partition every fourth cycle, that sum is seven, so the lane does not stall.
+
+Deep levels and merge
+~~~~~~~~~~~~~~~~~~~~~
+
+The deep levels work like the local ones, except that each walk carries its
+own bytes. Level 6 compares byte 0 if the walk has one, level 7 byte 1 and
+level 8 byte 2, and level 9 only reads. The arbiter takes a walk only while
+the deep report queue has room for everything that the walks in the deep
+levels can still report, so the deep levels never stall.
+
+The merge takes bundles from the eight lanes, the deep report queue and the
+marker requests in round robin. It emits the records of one bundle shortest
+pattern first, one per cycle, reads the pattern table and writes the record
+into the egress FIFO a cycle later. Walks reach the deep levels at other
+spacings than their bytes, so deep records of different walks of one lane are
+not kept in byte order.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 18 10 12 12
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Per lane
+     - Per partition
+     - Engine
+   * - Root table 256x32
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 2
+     - 8
+   * - Local level 256x64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 5
+     - 10
+     - 40
+   * - Deep level 256x64
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     -
+     -
+     - 4
+   * - Pattern table 2048x39
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     -
+     -
+     - 1
+
+That is 53 SRAMs. Each sits behind a wrapper (``coati_sram_256x64``,
+``coati_sram_256x32``, ``coati_sram_2048x39``). Read data is used only in the
+cycle after an enabled read. Each SRAM has its own enable, which is high only
+for a walk's read, a held walk's repeated read or a configuration write.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Clock
+     - func
+     - scan_shift
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - Everything but the egress side of the FIFO
+   * - ``egress_clk``
+     - 1.25 ns
+     - 10 ns
+     - Egress FIFO read side and ``m_axis_``
+
+The two clocks are asynchronous. Only the egress FIFO crosses between them,
+through Gray-coded pointers in two-flop synchronizers (``coati_sync``), and
+the reset bridge crosses with two-flop synchronizers of its own.
+
+ASAP7's scan flops have no asynchronous reset, so each reset passes a two-flop
+synchronizer (``coati_reset_sync``) on both edges and the domain is then reset
+synchronously, through a register per region of the die. ``test_mode`` holds
+the synchronizer outputs inactive. The partition's ``rst_n`` comes from such a
+register in the top.
+
+The egress FIFO is cleared by a handshake on a reset of either domain. The
+core side raises a request and stops writing. The egress side stops reading,
+lets a presented record complete (unless the egress domain itself is in
+reset), clears the read pointer and acknowledges. The core side then clears
+the write pointer and drops the request, and the egress side drops the
+acknowledgement and waits three cycles for the synchronized pointers to
+settle before it reads again. Each step waits for the other side's level
+through a synchronizer, so the order holds at any phase between the clocks.
+
+Clock gating
+------------
+
+Every stage's registers sit behind a clock gate (``coati_clock_gate`` on
+ICGx1_ASAP7_75t_R). A level stage's gate is enabled by the previous level's
+hit or its own valid walk, taken in the same cycle, so a stage empties when no
+walk arrives. The input stages, gathering pipelines, FIFOs, queues, feeders,
+merge and register slices are gated when they hold nothing. The test enable
+of every gate is ``scan_en``. In idle only the clock tree down to the gates,
+the synchronizers and a few handshake registers toggle.
+
+Scan
+----
+
+Scan is full scan on ASAP7's scan flops, swapped in after the floorplan and
+stitched by location after placement, in each domain. Chains change clock or
+edge only through a lockup latch. The partition has two chains ending at its
+own ``scan_in`` and ``scan_out`` ports. The top has ten chains: chains 0 to 7
+pass through the partitions, chain 8 holds the top's ``core_clk`` flops and
+chain 9 its ``egress_clk`` flops. In ``scan_shift`` both ``scan_en`` and
+``test_mode`` are 1, every clock gate is on and the resets are held inactive.
+
+Budgets
+-------
+
+Level stage
+~~~~~~~~~~~
+
+Each level takes exactly one cycle from one SRAM's clock to the next SRAM's
+address pins. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty (3%)
+     - 30
+   * - SRAM clock to output, 218 ps with the 10% derate of a typical-only
+       view
+     - 240
+   * - SRAM address setup, 50 ps with the same derate
+     - 55
+   * - Clock skew between the two SRAMs
+     - 30
+   * - Left for logic and wire
+     - 645
+
+The logic is three 8-bit compares, a one-hot child select and the address
+AND-OR (about eight gate levels at 25 to 35 ps), plus 30 to 60 um of wire
+down the lane's channel. The next level's clock-gate enable comes from the
+same compare and also loses the gated branch's insertion delay, so gated
+branches are kept short.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Cell counts come from ``scripts/count_cells.py``, a Yosys mapping onto
+ASAP7's slow-corner RVT cells before any buffering, for each accepted
+``LOCAL_LEVELS``. The top is elaborated flat, so its own count is the flat
+count less four partitions. Macros are not counted.
+
+.. list-table:: Cells at first synthesis (``scripts/count_cells.py`` on the
+   RTL of commit ea9a1f7)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``LOCAL_LEVELS``
+     - ``coati_matcher``
+     - ``coati_sme`` own
+     - Engine, flat
+   * - 4
+     - 8,053
+     - 25,031
+     - 57,243
+   * - 5
+     - 7,778
+     - 25,185
+     - 56,297
+   * - 6
+     - 7,778
+     - 24,383
+     - 55,495
+   * - Estimate
+     - 24,000
+     - 15,000
+     - 111,000 placed
+
+The partition hardly moves with ``LOCAL_LEVELS``, because a level fewer in
+the lane means a byte more in the gathering pipeline and the hand-off queue.
+The top's own logic moves by one deep level, a few hundred cells. Across the
+three accepted values both levels stay within 3.5% of each other, which is
+less than synthesis settings alone move a count, so the counts don't pick a
+value. ``LOCAL_LEVELS`` therefore stays at the planned 5, which keeps the 53
+SRAMs and the floorplan below. The design is off the estimates at any value:
+the partition is a third of its 24,000 cells and the top's own logic 1.7
+times its 15,000. A generic Yosys synthesis of the top's own logic gives about
+8,300 flip-flops, and ASAP7 has no flip-flop with an enable, so each one that
+holds its value costs a multiplexer as well. No logic was added and no
+function cut to move either count.
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% per rail at 1.25 times full-load power, so 2.4%
+at full load. The top takes 2.0%, from the bumps to the partitions' pins, and
+each partition 0.4%, from its pins to its cells. The bumps are one 50 um array
+over the die with VDD and VSS in a checkerboard, so the nearest bump of the
+same rail is 70.7 um away.
+
+Power
+~~~~~
+
+Full load is the top bench's workload run, in which every lane walks every
+local level and the deep levels take a walk every cycle. Idle is the clocks
+running with no traffic, and partial load is random payload on all lanes.
+Standard-cell power in idle must stay at or below 15% of full load and on
+random payload at or below 40%. The SRAMs have no power views, so their power
+is taken from the requirements' figures: 1.5 mW per 256x64, 1.0 mW per 256x32
+and 3.0 mW for the 2048x39 when enabled every cycle, scaled by each SRAM's
+enable rate. The workload run gives deep-level enable rates of 0.98, 0.74,
+0.49 and 0.24 for levels 6 to 9 (``sme:test=workload``).
