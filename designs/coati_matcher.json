@@ -18,7 +18,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "coati_matcher_tb", "files": ["tb/coati_matcher_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=nested", "+test=contention", "+test=lastbyte", "+test=isolated",
-                         "+test=handoff_bp", "+test=packet_ends", "+test=random", "+test=fence", "+test=reset"]},
+                         "+test=handoff_bp", "+test=packet_ends", "+test=random", "+test=fence", "+test=reset",
+                         "+test=limits"]},
   "spec": "doc/interface.rst",
   "model": "model/coati_model/__init__.py",
   "macros": ["fakeram7_256x32", "fakeram_256x64"],

@@ -65,7 +65,7 @@ First review
        prefix, at most 256 prefixes of each length. The model's compiler
        refuses other sets. Capacity is 2,048 pattern IDs.
      - Model tests of a four-child node and a 257-node level,
-       ``sme:test=limits``
+       ``matcher:test=limits``, ``sme:test=limits``
    * - DR-6
      - A walk that needs three more bytes enters the shared queue, its lane
        stalls on reports and the other lane fills the queue: deadlock.

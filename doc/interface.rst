@@ -579,8 +579,9 @@ Lane behaviour at the partition
 * Configuration. ``cfg_valid`` writes the word into the named table of both
   lanes. The top writes only while ``cfg_fence`` is high and both
   ``lane_in_idle`` bits have been high for a cycle, and offers no byte while
-  ``cfg_fence`` is high. A lane whose packet is unfinished when
-  ``cfg_fence`` rises ends the packet as described in `The fence`_.
+  ``cfg_fence`` is high. A lane whose packet is unfinished ends it, as
+  described in `The fence`_, in the first cycle in which ``cfg_fence`` is
+  high and the lane took no byte in the cycle before.
 * Reset. While ``rst_n`` is low, ``lane_in_ready``, ``report_valid`` and
   ``handoff_valid`` are low and every lane, queue and counter is cleared. The
   sequence number and offset counters restart at 0. ``lane_in_ready`` rises

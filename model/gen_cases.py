@@ -12,8 +12,9 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from coati_model import (EVENT_CORE_RESET, EVENT_EGRESS_RESET, EVENT_END, EVENT_FENCE, EVENT_RESET,
-                         LaneByte, PartitionModel, compile_trie, config_packets, image_writes,
-                         lane_enable_packet, partition_writes, run_top)
+                         EVENT_SHORT_FENCE, EVENT_SHORT_RESET, LaneByte, PartitionModel, compile_trie,
+                         config_packets, image_writes, lane_enable_packet, partition_writes, run_top)
+from coati_model.config import packet_beats
 from coati_model.casefiles import write_counts, write_hex
 from coati_model.patterns import entry_table, random_pattern_set
 from coati_model.stream import packet_stream, payload_beat, round_robin
@@ -142,6 +143,66 @@ def filler(rng, alphabet, length, patterns):
 def mixed_set(rng, count=120):
     """Random patterns of 3 to 9 bytes over "abcd", for payload over "abcdef"."""
     return random_pattern_set(rng, b"abcd", count, min_length=3)
+
+
+def limits_set(rng, three=40, two=20):
+    """Every level from 1 to 9 holds 256 nodes, so the root table is full and node indices use every bit.
+
+    Below level 1 each level keeps 256 nodes, so every node that gets three or
+    two children is paid for by leaves, which end patterns. A 5-byte pattern
+    takes ID 2047, so it shows in a partition's report bundle too.
+    """
+    prefixes = [[], [bytes([byte]) for byte in range(256)]]
+    leaves = []
+    for _ in range(2, 10):
+        parents = prefixes[-1]
+        widths = [3] * three + [2] * two + [0] * (2 * three + two)
+        widths += [1] * (len(parents) - len(widths))
+        rng.shuffle(widths)
+        layer = []
+        for parent, width in zip(parents, widths):
+            if width == 0:
+                leaves.append(parent)
+            layer.extend(parent + bytes([label]) for label in sorted(rng.sample(range(256), width)))
+        prefixes.append(layer)
+    texts = set(leaves) | set(prefixes[9])
+    for level in range(1, 9):
+        texts.update(prefix for prefix in prefixes[level] if rng.random() < 0.08)
+    highest = rng.choice(prefixes[5])
+    texts.discard(highest)
+    texts = sorted(texts)
+    ids = list(range(2047 - len(texts), 2047))
+    rng.shuffle(ids)
+    return list(zip(texts, ids)) + [(highest, 2047)]
+
+
+def limits_payload(rng, patterns, packets, long_share=0.7):
+    """Packets of pattern texts and random bytes, with every byte value in the first one."""
+    texts = [text for text, _ in patterns]
+    long_texts = [text for text in texts if len(text) == 9]
+    highest = next(text for text, pattern_id in patterns if pattern_id == 2047)
+    every_byte = list(range(256))
+    rng.shuffle(every_byte)
+    result = [highest + bytes(every_byte)]
+    for _ in range(packets - 1):
+        packet = bytearray()
+        for _ in range(rng.randint(1, 4)):
+            packet += rng.choice(long_texts if rng.random() < long_share else texts)
+            packet += bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 6)))
+        result.append(bytes(packet))
+    return result
+
+
+def limits_tables(rng):
+    patterns = limits_set(rng)
+    table = entry_table(rng)
+    table[2047] = (1 << 39) - 2
+    tables = compile_trie(patterns, table)
+    full_levels = [level for level in range(1, 10) if tables.node_counts[level] == 256]
+    three = [sum(1 for word in tables.levels[level] if word >> 48 & 7 == 7) for level in range(1, 9)]
+    print(f"  limits: full levels {full_levels}, nodes with three children per level {three}, "
+          f"{len(patterns)} patterns, IDs {min(pattern_id for _, pattern_id in patterns)} to 2047")
+    return patterns, tables
 
 
 # Partition cases
@@ -328,6 +389,15 @@ def matcher_packet_ends(out):
         files.add(1, LaneByte(byte, index == len(packet) - 1, gap={7: 30, 8: 5, 9: 90}.get(index, 0)))
     files.packets(1, [b"abcdefg", b"abcdefgh"])
     files.add(1, LaneByte(ord("z"), True, gap=120))
+
+    # A one-cycle fence ends packets whose walks wait in the gather stages,
+    # and the next packet follows at once, so an unended walk would take its bytes.
+    for waiting in (b"zabcdef", b"abcdefg", b"qabcdefgh"):
+        for lane in range(2):
+            files.unfinished(lane, waiting)
+        files.event(EVENT_SHORT_FENCE)
+        for lane in range(2):
+            files.packets(lane, [b"ghixyz"])
     write_matcher(out, "packet_ends", [partition_writes(tables)], files.finish())
 
 
@@ -375,9 +445,25 @@ def matcher_reset(out):
         for lane in cut_lanes:
             files.unfinished(lane, bytes(rng.choice(b"abcd") for _ in range(25)))
         files.event(EVENT_RESET)
+
+    # A one-cycle reset while each lane's walk waits in its first gather stage.
+    waiting = next(text for text, _ in patterns if len(text) >= 6)[:6]
+    for lane in range(2):
+        files.packets(lane, random_packets(rng, b"abcde", 3, 10, 60))
+        files.unfinished(lane, b"e" + waiting)
+    files.event(EVENT_SHORT_RESET)
     for lane in range(2):
         files.packets(lane, random_packets(rng, b"abcde", 6, 10, 60))
     write_matcher(out, "reset", [partition_writes(tables)], files.finish())
+
+
+def matcher_limits(out):
+    rng = random.Random(111)
+    patterns, tables = limits_tables(rng)
+    files = LaneFiles()
+    for lane in range(2):
+        files.packets(lane, limits_payload(rng, patterns, 40), gaps=lambda: rng.choice([0] * 20 + [1, 3]))
+    write_matcher(out, "limits", [partition_writes(tables)], files.finish())
 
 
 # Engine top cases
@@ -494,66 +580,26 @@ def sme_replace(out):
     stray = payload_beat(5, [(byte, False) for byte in b"abcdabcd"])
     beats += replacement[:1] + [stray] + replacement[1:]
     beats += mixed_traffic(rng)
+
+    # a header alone is a fence that writes nothing and ends unfinished packets
+    beats += mixed_traffic_cut(rng, cut=(3, 6), count=2)
+    beats += packet_beats(12, 0, [])
+    beats += mixed_traffic(rng, count=2)
     write_sme(out, "replace", beats)
-
-
-def limits_set(rng):
-    """Every level from 5 to 9 holds 256 nodes, many nodes have three children, IDs end at 2047."""
-    counts = [4, 12, 36, 108, 256, 256, 256, 256, 256]
-    prefixes = [[bytes([0x00]), bytes([0xFF]), b"a", b"b"]]
-    for count in counts[1:]:
-        parents = prefixes[-1]
-        children = [1] * len(parents)
-        extra = count - len(parents)
-        while extra > 0:
-            index = rng.randrange(len(parents))
-            if children[index] < 3:
-                children[index] += 1
-                extra -= 1
-        layer = []
-        for parent, width in zip(parents, children):
-            layer.extend(parent + bytes([label]) for label in rng.sample(range(256), width))
-        prefixes.append(layer)
-    prefixes.insert(0, [])
-    texts = list(prefixes[9])
-    for level in range(1, 9):
-        texts.extend(prefix for prefix in prefixes[level] if rng.random() < 0.08)
-    texts = sorted(set(texts))
-    ids = list(range(2048 - len(texts), 2048))
-    rng.shuffle(ids)
-    return list(zip(texts, ids))
 
 
 def sme_limits(out):
     rng = random.Random(161)
-    patterns = limits_set(rng)
-    table = entry_table(rng)
-    table[2047] = (1 << 39) - 2
-    tables = compile_trie(patterns, table)
-    full_levels = [level for level in range(1, 10) if tables.node_counts[level] == 256]
-    three = sum(1 for word in tables.levels[4] if word >> 48 & 7 == 7)
-    ids = [pattern_id for _, pattern_id in patterns]
-    print(f"  limits: node counts {tables.node_counts[1:]}, full levels {full_levels}, "
-          f"{three} level 4 nodes with three children, {len(patterns)} patterns, IDs {min(ids)} to {max(ids)}")
-    texts = [text for text, _ in patterns]
-    long_texts = [text for text in texts if len(text) == 9]
-    highest = next(text for text, pattern_id in patterns if pattern_id == 2047)
-    packets = {}
-    for lane in range(8):
-        packets[lane] = []
-        for _ in range(6):
-            packet = bytearray(highest if not packets[lane] else b"")
-            for _ in range(rng.randint(1, 4)):
-                packet += rng.choice(long_texts if rng.random() < 0.7 else texts)
-                packet += bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 6)))
-            packets[lane].append(bytes(packet))
+    patterns, tables = limits_tables(rng)
+    packets = {lane: limits_payload(rng, patterns, 6) for lane in range(8)}
     beats = config_beats(tables) + round_robin(lane_streams(packets))
     write_sme(out, "limits", beats)
 
 
 def sme_contention(out):
     rng = random.Random(171)
-    patterns = numbered([b"aaaaaa", b"aaaaaaaaa", b"aaaaaab", b"aaaaaaab", b"bbbbbbbbb", b"aab"], rng)
+    nested = [b"g" * length for length in range(1, 6)]
+    patterns = numbered([b"aaaaaa", b"aaaaaaaaa", b"aaaaaab", b"aaaaaaab", b"bbbbbbbbb", b"aab"] + nested, rng)
     tables = compile_trie(patterns, entry_table(rng))
     beats = config_beats(tables)
     for _ in range(4):
@@ -562,6 +608,16 @@ def sme_contention(out):
             burst = b"a" * rng.randint(10, 30) + b"b" + b"b" * rng.randint(0, 10)
             packets[lane] = [burst + bytes(rng.choice(b"cdef") for _ in range(rng.randint(20, 60)))]
         beats += round_robin(lane_streams(packets))
+
+    # Runs of "g" end up to five local matches on every byte, so the merge
+    # holds two bundles of a lane while egress is held up.
+    packets = {}
+    for lane in range(8):
+        packet = bytearray()
+        while len(packet) < 60:
+            packet += b"g" * rng.randint(3, 12) + bytes(rng.choice(b"cdef") for _ in range(rng.randint(1, 3)))
+        packets[lane] = [bytes(packet)]
+    beats += round_robin(lane_streams(packets))
     write_sme(out, "contention", beats)
 
 
@@ -581,13 +637,30 @@ def sme_lanes(out):
 
 def sme_wrap(out):
     rng = random.Random(191)
-    patterns = numbered([b"a", b"ab", b"abc", b"bx", b"abxyabxya"], rng)
+    patterns = numbered([b"a", b"ab", b"abc", b"bx", b"xyzab", b"abxyabxya", b"yyyyyyx", b"z" * 9], rng)
     tables = compile_trie(patterns, entry_table(rng))
+
+    # Every lane wraps, one lane of each partition twice. The packet before
+    # each wrap is a run of "y", whose walks crowd the deep levels without a
+    # record, and ends in a 5-byte or a 9-byte match, whose record is the
+    # last to leave before the marker.
     packets = {}
     for lane in range(8):
-        count = 600 if lane in (0, 5) else (270 if lane == 3 else 20)
+        count = 520 if lane in (0, 3, 5, 6) else 270
         packets[lane] = random_packets(rng, b"abxyz", count, 1, 4)
-    beats = config_beats(tables) + round_robin(lane_streams(packets))
+        for number, wrap in enumerate((255, 511)):
+            if wrap < count:
+                ending = b"z" * 9 if (lane + number) % 2 else b"xyzab"
+                packets[lane][wrap] = b"y" * rng.randint(30, 40) + ending
+
+    # A lull before each wrapping packet leaves every feeder empty while its
+    # sequence number is 255.
+    beats = config_beats(tables)
+    for first, last in ((0, 255), (255, 511), (511, 520)):
+        part = round_robin(lane_streams({lane: packets[lane][first:last] for lane in range(8)}))
+        if first > 0:
+            part[0].gap = 60
+        beats += part
     write_sme(out, "wrap", beats)
 
 
@@ -626,6 +699,7 @@ CASES = {
     "matcher_random": matcher_random,
     "matcher_fence": matcher_fence,
     "matcher_reset": matcher_reset,
+    "matcher_limits": matcher_limits,
     "sme_workload": sme_workload,
     "sme_random_payload": sme_random_payload,
     "sme_idle": sme_idle,

@@ -2,7 +2,7 @@ include = "signoff/coati_matcher.limits.toml"
 design = "designs/coati_matcher.json"
 
 [files]
-synth = "build/flow/coati_matcher/results/1_synth.v"
+synth = "build/flow/coati_matcher/results/1_2_yosys.v"
 odb = "build/flow/coati_matcher/results/6_final.odb"
 gds = "build/flow/coati_matcher/results/6_final.gds"
 

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/coati_sme/results/1_synth.v"
+synth = "build/flow/coati_sme/results/1_2_yosys.v"
 odb = "build/flow/coati_sme/results/6_final.odb"
 gds = "build/flow/coati_sme/results/6_final.gds"
 

@@ -10,6 +10,7 @@ module coati_matcher_tb;
   localparam int MAX_ITEMS = 65536;
   localparam int MAX_WRITES = 16384;
   localparam int RESET_CYCLES = 4;
+  localparam int SHORT_RESET_CYCLES = 1;
   localparam int LATENCY_LIMIT = 8;
   localparam int STUCK_LIMIT = 5000;
   localparam int DRAIN_LIMIT = 5000;
@@ -20,6 +21,8 @@ module coati_matcher_tb;
   localparam int EVENT_NONE = 0;
   localparam int EVENT_FENCE = 1;
   localparam int EVENT_RESET = 2;
+  localparam int EVENT_SHORT_FENCE = 3;
+  localparam int EVENT_SHORT_RESET = 4;
   localparam int EVENT_END = 15;
 
   typedef enum int {
@@ -27,6 +30,9 @@ module coati_matcher_tb;
     PHASE_FENCE_RAISE,
     PHASE_FENCE_WAIT,
     PHASE_FENCE_WRITE,
+    PHASE_PULSE_WAIT,
+    PHASE_PULSE_RAISE,
+    PHASE_PULSE_DROP,
     PHASE_RUN,
     PHASE_DRAIN,
     PHASE_END_WAIT,
@@ -113,7 +119,9 @@ module coati_matcher_tb;
   int          config_group;
   int          config_next;
   int          fences;
+  int          short_fences;
   int          resets;
+  int          reset_length;
   int unsigned run_start;
   int unsigned run_end;
 
@@ -151,6 +159,9 @@ module coati_matcher_tb;
 
   // expected walks
   int          handoff_head [2];
+  int          handoff_attach [2];
+  bit          handoff_bound [2][MAX_ITEMS];
+  int unsigned handoff_accept_cycle [2][MAX_ITEMS];
   int          handoff_moved [2];
   bit          handoff_last_valid [2];
   logic [SEQ_W+OFFSET_W-1:0] handoff_last_key [2];
@@ -213,8 +224,8 @@ module coati_matcher_tb;
                k, lane_bytes[k], payload_count[k], report_moved[k], report_count[k],
                handoff_moved[k], handoff_count[k], latency_max[k]);
     end
-    $display("summary test=%s: %0d cycles, %0d fences, %0d resets, %0d errors",
-             test_name, cycle, fences, resets, errors);
+    $display("summary test=%s: %0d cycles, %0d fences, %0d one-cycle fences, %0d resets, %0d errors",
+             test_name, cycle, fences, short_fences, resets, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -486,7 +497,9 @@ module coati_matcher_tb;
     config_group = 0;
     config_next = 0;
     fences = 0;
+    short_fences = 0;
     resets = 0;
+    reset_length = RESET_CYCLES;
     run_start = 0;
     run_end = 0;
     reset_release = 0;
@@ -520,6 +533,7 @@ module coati_matcher_tb;
       report_last_valid[k] = 1'b0;
       report_last_key[k] = '0;
       handoff_head[k] = 0;
+      handoff_attach[k] = 0;
       handoff_moved[k] = 0;
       handoff_last_valid[k] = 1'b0;
       handoff_last_key[k] = '0;
@@ -529,6 +543,8 @@ module coati_matcher_tb;
         report_overdue[k][i] = 1'b0;
         report_accept_cycle[k][i] = 0;
         report_accept_stalls[k][i] = 0;
+        handoff_bound[k][i] = 1'b0;
+        handoff_accept_cycle[k][i] = 0;
       end
     end
 
@@ -617,6 +633,7 @@ module coati_matcher_tb;
       if (report_valid[k] && report_valid_before[k] && lane_in_idle[k]) begin
         fail($sformatf("lane %0d lane_in_idle high while it holds a report bundle", k));
       end
+      if (lane_in_idle[k]) check_owed(k);
       if (handoff_valid && handoff_valid_before && handoff_data[HANDOFF_LANE_BIT] == k[0]
           && handoff_lane_before == k[0] && lane_in_idle[k]) begin
         fail($sformatf("lane %0d lane_in_idle high while it holds a hand-off walk", k));
@@ -625,6 +642,27 @@ module coati_matcher_tb;
     report_valid_before = report_valid;
     handoff_valid_before = handoff_valid;
     handoff_lane_before = handoff_data[HANDOFF_LANE_BIT];
+  endtask
+
+  // An item whose byte the lane took and that has not left yet is held
+  // somewhere in the lane, so the lane must not be idle.
+  task automatic check_owed(int k);
+    for (int i = report_head[k]; i < report_attach[k]; i++) begin
+      if (report_in_segment(k, i) && !report_optional(k, i) && report_bound[k][i]
+          && report_accept_cycle[k][i] < cycle) begin
+        fail($sformatf("lane %0d lane_in_idle high while bundle %0d (%s) of a byte it took at cycle %0d is still owed",
+                       k, i, describe_bundle(expected_report(k, i)[REPORT_W-1:0]), report_accept_cycle[k][i]));
+        return;
+      end
+    end
+    for (int i = handoff_head[k]; i < handoff_attach[k]; i++) begin
+      if (walk_in_segment(k, i) && !walk_optional(k, i) && handoff_bound[k][i]
+          && handoff_accept_cycle[k][i] < cycle) begin
+        fail($sformatf("lane %0d lane_in_idle high while walk %0d (%s) of a byte it took at cycle %0d is still owed",
+                       k, i, describe_walk(expected_walk(k, i)[HANDOFF_W-1:0]), handoff_accept_cycle[k][i]));
+        return;
+      end
+    end
   endtask
 
   task automatic drive_ready();
@@ -884,6 +922,14 @@ module coati_matcher_tb;
     return distance < 128;
   endfunction
 
+  // true when an expected walk names a byte before the one now accepted
+  function automatic bit walk_passed(int k, int i);
+    logic [SEQ_W-1:0] distance;
+    distance = lane_sequence[k][SEQ_W-1:0] - expected_walk(k, i)[HANDOFF_SEQ_LSB +: SEQ_W];
+    if (distance == 0) return expected_walk(k, i)[HANDOFF_OFFSET_LSB +: OFFSET_W] < lane_offset[k][OFFSET_W-1:0];
+    return distance < 128;
+  endfunction
+
   task automatic accept_byte(int k);
     int i;
     logic [23:0] line;
@@ -902,6 +948,20 @@ module coati_matcher_tb;
       report_accept_cycle[k][i] = cycle + 1;
       report_accept_stalls[k][i] = stall_total[k];
       report_attach[k] = i + 1;
+    end
+
+    // tie the walk that level 5 starts on this byte to it
+    while (handoff_attach[k] < handoff_count[k] && walk_in_segment(k, handoff_attach[k])
+           && walk_passed(k, handoff_attach[k])) begin
+      handoff_attach[k]++;
+    end
+    i = handoff_attach[k];
+    if (i < handoff_count[k] && walk_in_segment(k, i)
+        && expected_walk(k, i)[HANDOFF_SEQ_LSB +: SEQ_W] == lane_sequence[k][SEQ_W-1:0]
+        && expected_walk(k, i)[HANDOFF_OFFSET_LSB +: OFFSET_W] == lane_offset[k][OFFSET_W-1:0]) begin
+      handoff_bound[k][i] = 1'b1;
+      handoff_accept_cycle[k][i] = cycle + 1;
+      handoff_attach[k] = i + 1;
     end
 
     // idle is registered, so allow it one cycle to fall
@@ -969,13 +1029,14 @@ module coati_matcher_tb;
   task automatic begin_reset();
     check_bound();
     resets++;
-    $display("reset %0d at cycle %0d", resets, cycle);
+    $display("reset %0d at cycle %0d, rst_n low for %0d cycles", resets, cycle, reset_length);
 
     // drop what the old segment still owes, all of it optional by now
     for (int k = 0; k < 2; k++) begin
       while (report_head[k] < report_count[k] && report_in_segment(k, report_head[k])) report_head[k]++;
       while (report_attach[k] < report_count[k] && report_in_segment(k, report_attach[k])) report_attach[k]++;
       while (handoff_head[k] < handoff_count[k] && walk_in_segment(k, handoff_head[k])) handoff_head[k]++;
+      while (handoff_attach[k] < handoff_count[k] && walk_in_segment(k, handoff_attach[k])) handoff_attach[k]++;
       report_last_valid[k] = 1'b0;
       handoff_last_valid[k] = 1'b0;
       lane_sequence[k] = 0;
@@ -987,7 +1048,7 @@ module coati_matcher_tb;
     rst_n = 1'b0;
     phase = PHASE_RESET;
     phase_start = cycle;
-    phase_left = RESET_CYCLES + 1;
+    phase_left = reset_length + 1;
   endtask
 
   task automatic write_group();
@@ -1088,6 +1149,31 @@ module coati_matcher_tb;
         end
       end
 
+      // A byte offered in the step that reached the event is taken at the next
+      // edge, so skip one cycle to keep the fence clear of the input register.
+      PHASE_PULSE_WAIT: begin
+        phase = PHASE_PULSE_RAISE;
+      end
+
+      PHASE_PULSE_RAISE: begin
+        for (int k = 0; k < 2; k++) begin
+          if (lane_offset[k] != 0) begin
+            lane_sequence[k]++;
+            lane_offset[k] = 0;
+          end
+        end
+        cfg_fence = 1'b1;
+        phase = PHASE_PULSE_DROP;
+      end
+
+      PHASE_PULSE_DROP: begin
+        cfg_fence = 1'b0;
+        phase = PHASE_RUN;
+        phase_start = cycle;
+        start_lanes(1'b1, 1'b0);
+        drive_lanes();
+      end
+
       PHASE_RUN: begin
         drive_lanes();
         if (finished) return;
@@ -1105,7 +1191,14 @@ module coati_matcher_tb;
               phase = PHASE_FENCE_RAISE;
               phase_start = cycle;
             end
-            EVENT_RESET: begin
+            EVENT_SHORT_FENCE: begin
+              short_fences++;
+              $display("one-cycle fence %0d at cycle %0d", short_fences, cycle);
+              phase = PHASE_PULSE_WAIT;
+              phase_start = cycle;
+            end
+            EVENT_RESET, EVENT_SHORT_RESET: begin
+              reset_length = (event_code == EVENT_RESET) ? RESET_CYCLES : SHORT_RESET_CYCLES;
               $display("draining before reset at cycle %0d", cycle);
               phase = PHASE_DRAIN;
               phase_start = cycle;

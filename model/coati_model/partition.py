@@ -8,6 +8,8 @@ from .walk import WalkStats, scan_packet
 EVENT_NONE = 0
 EVENT_FENCE = 1
 EVENT_RESET = 2
+EVENT_SHORT_FENCE = 3
+EVENT_SHORT_RESET = 4
 EVENT_END = 15
 
 OFFSET_MASK = 0x3FFF
@@ -138,16 +140,17 @@ class PartitionModel:
                     finish(ended=False)
                 break
 
-            # fence ends an unfinished packet
-            if item.event == EVENT_FENCE:
+            # fence ends an unfinished packet, and only a full fence writes a group
+            if item.event in (EVENT_FENCE, EVENT_SHORT_FENCE):
                 if packet:
                     finish(ended=True)
                     seq += 1
                     packet = bytearray()
-                group += 1
+                if item.event == EVENT_FENCE:
+                    group += 1
 
             # reset drops the unfinished packet and restarts the counters
-            elif item.event == EVENT_RESET:
+            elif item.event in (EVENT_RESET, EVENT_SHORT_RESET):
                 if packet:
                     finish(ended=False)
                     packet = bytearray()

@@ -1,7 +1,7 @@
 # Partition model tests
 
-from coati_model import (EVENT_END, EVENT_FENCE, EVENT_RESET, LaneByte, PartitionModel, compile_trie,
-                         partition_writes)
+from coati_model import (EVENT_END, EVENT_FENCE, EVENT_RESET, EVENT_SHORT_FENCE, EVENT_SHORT_RESET, LaneByte,
+                         PartitionModel, compile_trie, partition_writes)
 
 from helpers import TABLE
 
@@ -60,3 +60,21 @@ def test_reset_restarts_counters_and_drops_waiting_walks():
     assert lanes[0].handoffs == []
     assert [(bundle.seq, bundle.offset, bundle.segment, bundle.optional) for bundle in lanes[0].bundles] == [
         (0, 0, 0, True), (1, 0, 0, True), (0, 0, 1, False), (0, 1, 1, False)]
+
+
+def test_short_fence_ends_packet_and_keeps_tables():
+    lane0 = lane_bytes(b"abcdefg") + lane_bytes(b"aa", lasts=[1], event=EVENT_SHORT_FENCE)
+    lane1 = lane_bytes(b"q") + lane_bytes(b"q", lasts=[0], event=EVENT_SHORT_FENCE)
+    lanes = run(lane0, lane1)
+    assert [(walk.gathered, walk.seq) for walk in lanes[0].handoffs] == [(b"g", 0)]
+    assert [(bundle.seq, bundle.offset) for bundle in lanes[0].bundles] == [(0, 0), (1, 0), (1, 1)]
+
+
+def test_short_reset_acts_as_reset():
+    lane0 = (lane_bytes(b"a", lasts=[0]) + lane_bytes(b"abcdefg")
+             + lane_bytes(b"aa", lasts=[1], event=EVENT_SHORT_RESET))
+    lane1 = lane_bytes(b"q") + lane_bytes(b"q", event=EVENT_SHORT_RESET)
+    lanes = run(lane0, lane1)
+    assert lanes[0].handoffs == []
+    assert [(bundle.seq, bundle.offset, bundle.segment) for bundle in lanes[0].bundles] == [
+        (0, 0, 0), (1, 0, 0), (0, 0, 1), (0, 1, 1)]
