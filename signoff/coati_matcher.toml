@@ -24,3 +24,62 @@ sdc = ["constraints/coati_matcher/scan_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the partition, derived from the top's wiring in
+# constraints/coati_matcher/interfaces.sdc
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lane_in_valid*", "lane_in_data*", "lane_in_last*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["lane_in_ready*", "lane_in_idle*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["handoff_valid", "handoff_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["handoff_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["report_valid*", "report_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["report_ready*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# Scan shift gives every port half the shift period.
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -35,3 +35,22 @@ sdc = ["constraints/coati_sme/scan_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Test ports in functional operation: scan_en and test_mode are held by
+# case analysis, and the chains are unused
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# Scan shift gives every port half the shift period.
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,27 @@
+# Engine scan shift mode
+
+set core_period 10000
+set egress_period 10000
+source constraints/coati_sme/clocks.sdc
+source constraints/coati_sme/drive.sdc
+
+# Shift mode holds scan enable high to shift the chains.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode forces the clock gates open and the resets inactive.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/coati_sme/crossings.sdc
+
+# Every port gets half the shift period, the chains as well.
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival core_clk]
+set egress_side [at_mean_arrival egress_clk]
+set core_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tdest* s_axis_tuser* s_axis_tvalid scan_en test_mode scan_in*}]
+set_input_delay {*}$core_side -max 5000 $core_inputs
+set_input_delay {*}$core_side -min 0 $core_inputs
+set_output_delay {*}$core_side -max 5000 [get_ports {s_axis_tready scan_out*}]
+set_output_delay {*}$core_side -min 0 [get_ports {s_axis_tready scan_out*}]
+set_input_delay {*}$egress_side -max 5000 [get_ports m_axis_tready]
+set_input_delay {*}$egress_side -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$egress_side -max 5000 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$egress_side -min 0 [get_ports {m_axis_tdata* m_axis_tlast m_axis_tvalid}]

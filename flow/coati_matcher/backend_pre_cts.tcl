@@ -1,0 +1,9 @@
+# Matcher before the clock tree
+
+source flow/lib/setup.tcl
+source flow/lib/cts.tcl
+source flow/lib/route.tcl
+
+macros_on_tracks M4
+clock_wire_layer
+set ::coati_macro_clocks [detach_macro_clocks core_clk]

@@ -1,0 +1,6 @@
+# Engine scan flops
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+
+swap_scan_flops scan_en

@@ -1,0 +1,47 @@
+# Partition views for the top
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source flow/lib/setup.tcl
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output.
+set corner $::env(COATI_VIEW_CORNER)
+set libraries [dict get [dict create \
+  SS $::env(SLOW_LIB_FILES) \
+  TT $::env(COATI_TYPICAL_LIB_FILES) \
+  FF $::env(FAST_LIB_FILES)] $corner]
+set stage $::env(COATI_VIEW_STAGE)
+say "writing the $corner views of $::env(DESIGN_NAME) from $stage"
+
+# load the partition
+source $::env(PLATFORM_TCL)
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed partition is timed through its own clock tree on extracted
+# wires. The wires are extracted before the constraints are read, since
+# the port budgets measure the registers' clock arrival as they are read.
+set routed [expr {![string match 3_* $stage]}]
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set ::clock_tree_built 1
+}
+read_sdc constraints/$::env(DESIGN_NAME)/views.sdc
+if {!$routed} {
+  estimate_parasitics -placement
+}
+
+# The model must not add the top's clock latency again.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(COATI_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+
+# the abstract, once
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(COATI_VIEWS)/$::env(DESIGN_NAME).lef
+}
+say "done"

@@ -1,0 +1,72 @@
+Bench, mutants and coverage
+===========================
+
+Both benches were run with ``signoff run --only lock,design,bench,mutants,coverage``
+on commit 139c27f. The partition bench has eleven runs and the top bench
+twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``coati_matcher``
+     - ``coati_sme``
+   * - Mutants caught, all modules
+     - 30 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 19 of 20
+   * - Lines covered
+     - 100%
+     - 99.4%
+   * - Branches covered
+     - 97.0%
+     - 98.7%
+   * - All bench runs, simulated time
+     - 0.87 s
+     - 5.5 s
+
+Survivors
+---------
+
+The first mutants run, on commit ea9a1f7, left four survivors at the
+partition and six at the top. Eight were killed by new cases and checks:
+
+* A root table and levels full to 256 nodes, with three-child nodes, pattern
+  ID 2047 and every byte value in both lanes (``matcher:test=limits``,
+  ``sme:test=limits``) exposed address and child-index bits that the earlier
+  tables never used.
+* A fence of one cycle while walks wait in the gathering stages
+  (``matcher:test=packet_ends``) and a one-cycle reset while a walk waits in
+  the first gathering stage (``matcher:test=reset``).
+* Every lane now wraps its sequence number, one lane per partition twice, with
+  deep walks that make no record before the wrapping packet
+  (``sme:test=wrap``).
+* Nested matches under egress back-pressure fill the merge's spare slots
+  (``sme:test=contention``), and the partition bench checks that
+  ``lane_in_idle`` stays low while a bundle or walk of a taken byte is owed.
+
+Two survivors are left. Neither changes an output that any input can reach,
+as far as the reasoning below goes. They are listed, not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no input exposes it
+   * - Report FIFO clock-gate enable loses ``!rst_n``
+       (``coati_report_fifo.sv``, top draw 7)
+     - The FIFO is clocked whenever it holds or receives a bundle, so it is
+       reset then. An idle FIFO already has its head equal to its tail and a
+       count of 0, so a reset of an idle FIFO changes nothing that an output
+       shows. Only a power-up value that no input produces differs.
+   * - Merge spare-slot load stuck at 1 for lane 0
+       (``coati_report_merge.sv``, top draw 90)
+     - The west lanes reach the merge through a register slice that changes
+       only when a bundle is taken, and the two credits allow no take while the
+       spare slot is full, so the spare slot already equals the slice output
+       whenever it is read. The same change on lanes 4 to 7, which have no
+       slice, fails ``sme:test=contention`` and ``sme:test=limits``.
