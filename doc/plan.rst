@@ -274,6 +274,84 @@ pass through the partitions, chain 8 holds the top's ``core_clk`` flops and
 chain 9 its ``egress_clk`` flops. In ``scan_shift`` both ``scan_en`` and
 ``test_mode`` are 1, every clock gate is on and the resets are held inactive.
 
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's outline is set from its synthesized area at 52%
+utilization and an aspect of 1:2, which gave a die of 96.8 x 192.8 um at
+51.9% (``make coati_matcher-place``, commit 139c27f; ``runs/placement.rst``).
+The lower part holds the twelve SRAMs in four columns of three. Lane 0 uses
+the two western columns and lane 1 the two eastern ones as a mirror image.
+Each lane's columns face each other across a logic channel, 14.4 um wide,
+with their pins toward it, so every SRAM is placed R0 or mirrored about its
+vertical axis and never rotated. The walk zig-zags down the channel from the
+root table at the top of the lane to level 5 at the bottom. The northern
+band holds the input stages, report FIFOs, gathering pipelines, hand-off
+queue and configuration logic, next to the ports. The ports are on the north
+edge on M5, grouped by lane and interface. The partition routes on M2 to M6,
+with M5 and M6 straps joined to the SRAMs' M4 supply pins and its power pins
+on M6.
+
+The partition's port budgets come from the wires that the top runs to each
+interface, at the slow corner with derates, about 85 ps of clock to output,
+35 ps of setup and 0.75 ps per um of repeated wire, for the worst of the
+four copies. Each is rounded up to the next 50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 15 17 18
+
+   * - Interface
+     - Top end
+     - Wire
+     - Input (ps)
+     - Output (ps)
+   * - ``lane_in_``
+     - lane feeder above the ports
+     - 60 um
+     - 200
+     - 300
+   * - ``handoff_``
+     - arbiter, middle of the band
+     - 270 um
+     - 300
+     - 400
+   * - ``report_``
+     - merge, east of the middle
+     - 370 um
+     - 400
+     - 450
+   * - ``cfg_``
+     - decoder, west end
+     - 460 um
+     - 450
+     -
+   * - ``rst_n``
+     - reset register above
+     - 100 um
+     - 200
+     -
+
+Top
+~~~
+
+The four partitions stand side by side along the south edge, P0 at the
+west, placed R0 with 12 um channels that hold no cells. The band above them
+is 185 um tall, because the 2048x39 pattern table stands 166.6 um high, which
+gives a die of 424.4 x 379.1 um (``make coati_sme-place``, commit 139c27f).
+The distributor and configuration decoder are at the west, next to the
+ingress and scan pins, the lane feeders above their partitions' ports, the
+arbiter and the four deep-level SRAMs in the middle of the band, the merge
+and the pattern table east of them, and the egress FIFO at the east edge. A
+60 x 60 um keep-out at the north-east corner holds no cells and no wiring
+below M8, and the egress pins and ``egress_clk`` are on the east edge below
+it. The top routes signals on M2 to M7. M8 and M9 carry a power mesh over the
+whole die, the keep-out included, and M7 straps tie it to the partitions' M6
+pins.
+
 Budgets
 -------
 
