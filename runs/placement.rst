@@ -119,3 +119,22 @@ stitched in these databases.
 
 .. image:: coati_sme_placed.png
    :width: 60%
+
+Rerun of the top
+----------------
+
+The top's figures above come from its placement of 08:33 on this day's
+build. The band's floorplan script was changed after that run (placement
+regions for the band's units), and the next global placement of the top
+with it stopped:
+
+.. code-block:: text
+
+   Error: global_place.tcl, 67 GPL-0307
+
+With the regions, routability mode inflated the cells by 57% and the
+placer diverged. The committed scripts are those of the diverging run, so
+the top's placement above is not yet reproduced by them, and its figures
+stand until a rerun confirms or replaces them. The partition's placement
+through global placement was reproduced from a clean checkout with the
+committed scripts.
