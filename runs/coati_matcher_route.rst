@@ -58,6 +58,10 @@ Results
      - no overflow, WNS +54.6 ps
      - 4,043, 561, 345, 5 and 0 violations in five iterations
      - 55 min
+   * - 3, with the SRAM hold margin and slew margin
+     - no overflow, WNS +49.6 ps
+     - 4,043, 565, 371, 4 and 0 violations
+     - 59 min
 
 Detailed routing took most of the back end's time. Its first three
 iterations took 10 to 17 minutes each on 8 threads, which is slow for

@@ -1,0 +1,98 @@
+Matcher sign-off runs
+=====================
+
+These are whole runs of ``signoff run signoff/coati_matcher.toml`` on the
+routed partition (``make coati_matcher-signoff``), each after a fresh
+build of the back end from the placed database.
+
+First run
+---------
+
+The first routed partition met setup and hold in both modes at every
+corner, and passed placement, grid, routing, DRC and LVS:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst place4467/A 0.3257 ns (at most 0.32), place4492/A 0.3253 ns (at most 0.32)
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.723 % (at most 0.4), 5.06 mV at g_lane[1].u_lane.g_level[1].u_stage.u_sram.u_ram_clock_buffer (66.447, 130.41)
+   hold/func/FF  0.001414 ns, cfg_data_q[58]$_DFF_P_/QN to g_lane[1].u_lane.g_level[3].u_stage.u_sram.u_ram/wd_in[58]
+
+The two slew misses are inputs of buffers that placement had added, 2% over
+the limit after extraction. The repair at global routing now keeps a 20%
+slew margin (``SLEW_MARGIN``).
+
+Hold was met everywhere, but its worst endpoint was an SRAM data input
+with 1.4 ps to spare. The SRAM views are typical only, so the repair after
+the tree now holds every SRAM input to about 50 ps of hold slack, through
+a hold uncertainty of 58 ps on the SRAM clock pins in the flow's own
+constraints. To make that margin cheap, each SRAM clock buffer now takes
+its input one level above the leaf net, which clocks the top-row SRAMs
+about 80 ps before the registers' mean. The lower SRAMs are clocked at or
+up to 50 ps after that mean, since their pins lie 30 to 98 um from that
+net's driver. The tree
+step then inserted 691 hold buffers instead of 398.
+
+Second run
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup WNS, SS
+     - +83.9 ps
+     - +77.1 ps
+   * - Hold WNS, FF
+     - +1.4 ps (SRAM input)
+     - +4.4 ps (flop to flop)
+   * - SRAM input hold, FF
+     - +1.4 ps
+     - +46.9 ps
+   * - Slew misses at SS
+     - 2
+     - 0
+   * - Static drop, VDD and VSS
+     - 0.723%, 0.495%
+     - 0.765%, 0.551%
+   * - Cell and macro area
+     - 9,463 um2
+     - 9,495 um2
+   * - Router markers, DRC markers
+     - 0, 0
+     - 0, 0
+
+The SRAM input figures of the second run come from an own STA session on
+sign-off's extracted parasitics and constraints, which also gave 112.6 ps
+of SRAM input hold at SS.
+
+What is still missed
+--------------------
+
+Every miss below stands in signoff/pending.
+
+* equiv and rtl: the chains that the back end stitches are not listed
+  under ``[[inserted]]``, so ``scan_out`` and every flop's next state
+  differ from the synthesized netlist and the RTL. The configuration needs
+  ``hold = { scan_en = 0 }``, ``ports = ["scan_in*", "scan_out*"]`` and
+  ``stage = "layout"``.
+* structure: ``test_mode`` is unread in the partition and needs an
+  ``[[allow]]`` entry with its reason.
+* ir: the worst nodes sit at the west ends of the rows beside lane 1's
+  level 1 SRAM. The core M5 strap nearest them falls inside the SRAM's
+  halo, so the M1 and M2 rails there run 4.9 um to the next strap, and an
+  SRAM clock buffer and a leaf clock buffer sit at their ends. On the
+  placed database with default activity, halving the M5 strap pitch to
+  2.7 um lowered the drop from 0.165% to 0.13%, which alone is not enough.
+  The grid is not changed here.
+* record: no row in runs/signoff.csv yet.
+
+The scan shift simulation (``make coati_matcher-scan-shift``) passed on
+the final netlist, with both chains (1,219 and 1,220 flops) shifting 300
+random bits out intact, and the four-state reset check
+(``make coati_matcher-four-state``) found every control output known from
+the second reset cycle on. Not checked: flat timing with the top, and the
+partition's drop at the top's own workload.
