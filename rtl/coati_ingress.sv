@@ -57,12 +57,19 @@ module coati_ingress
   logic [LANES-1:0]  credit_full;
   logic [LANES-1:0]  lane_select;
 
-  // clock only while beats or credits move
-  assign active = s_axis_tvalid | ~s_axis_tready | head_valid | (|beat_valid) | (|credit_return);
+  // Clock only while beats or credits move. The terms other than the
+  // port's valid are kept as one net, so that synthesis joins the valid in
+  // the gate's last OR: it maps every input as arriving at once, and put the
+  // valid at the head of a four- and a five-input OR, which missed the
+  // gate's enable check at the top's global routing
+  // (runs/coati_sme_backend.rst).
+  (* keep *) logic held_active;
+  assign held_active = ~s_axis_tready | head_valid | (|beat_valid) | (|credit_return) | reset;
+  assign active = s_axis_tvalid | held_active;
 
   coati_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active | reset),
+    .enable      (active),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
