@@ -514,3 +514,29 @@ is taken from the requirements' figures: 1.5 mW per 256x64, 1.0 mW per 256x32
 and 3.0 mW for the 2048x39 when enabled every cycle, scaled by each SRAM's
 enable rate. The workload run gives deep-level enable rates of 0.98, 0.74,
 0.49 and 0.24 for levels 6 to 9 (``sme:test=workload``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 58c3ccc. A later change needs a reason from a
+report, a review or a failing test, and is listed here with it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 1c90472
+     - ``coati_ingress``: the clock gate's enable terms other than
+       ``s_axis_tvalid`` are kept as one net (``held_active``), so that
+       synthesis joins the port's valid to them in the gate's last
+       two-input OR. The function is unchanged.
+     - The timing report of the top's global routing on commit 58c3ccc:
+       ``s_axis_tvalid`` passed an OR4 and an OR5 to
+       ``u_ingress.u_gate.u_icg/ENA`` and missed by 67.2 ps at SS
+       (``runs/coati_sme_backend.rst``). The top's benches, mutants (29 of
+       30, 20 of 20) and coverage (99.07% of lines, 98.28% of branches)
+       are unchanged (``signoff run --only lock,design,bench,mutants,coverage``
+       on this commit).
