@@ -24,6 +24,8 @@ name = "coati_matcher"
 lef = "build/views/coati_matcher.lef"
 gds = "build/views/coati_matcher.gds"
 lib = { slow = "build/views/coati_matcher_SS.lib", typical = "build/views/coati_matcher_TT.lib", fast = "build/views/coati_matcher_FF.lib" }
+# the partition's own whole run (make coati_matcher-signoff), on the same GDS
+report = "build/backend/signoff_matcher/report.json"
 
 [[mode]]
 name = "func"
@@ -66,11 +68,12 @@ from = ["core_rst_n", "egress_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets into two-flop reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "egress_rst_n"]
-modes = ["scan_shift"]
-reason = "test_mode holds the reset synchronizers' outputs inactive in shift"
+# Every record is a packet of one beat: the interface specification holds
+# m_axis_tlast high with every record (doc/interface.rst, Engine top ports).
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast"]
+reason = "each match record is a one-beat packet, so TLAST is high with every record"
 
 [power]
 workload = "test=workload"
