@@ -157,3 +157,22 @@ in this run (``make coati_matcher-scan-shift``, ``coati_matcher-four-state``).
 
 .. image:: coati_matcher_routed.png
    :width: 30%
+
+Fourth run: the partition's own run for the top
+-----------------------------------------------
+
+The same layout was run whole again into the folder that the top's
+configuration names for its ``levels`` check
+(``signoff run signoff/coati_matcher.toml --out build/backend/signoff_matcher``,
+the command of ``make coati_matcher-signoff``), after the top-only RTL
+change of commit 1c90472, which leaves the partition's sources alone:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF PASS coati_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equal the third run's: setup +81.8 ps, hold +9.7 ps, static
+drop 0.146%, skew 37 ps, insertion 229 ps, 52.9 mW, 0 router markers. The
+deck ran on 40 of the die's 200 windows.

@@ -187,7 +187,8 @@ from that mean. An input that enables a clock gate in the same cycle
 therefore has about 280 ps less than the budget suggests. The fix belongs
 to the next pass: the enable taken from a register, or the ingress
 registers on a shallower gated branch.
-Detailed routing of this build was not started in this session.
+Detailed routing of this build was not started. The next build (below)
+takes the first way round in synthesis instead.
 
 Power ratios and drop
 ---------------------
@@ -214,6 +215,11 @@ figures, scaled by their enable rates. Glitches are not counted.
      - 19.18 mW
      - 13.3%
      - 51.7%
+   * - Final layout of commit 1c90472, with the top's and the
+       partition's SPEF (``make power-ratios``)
+     - 20.30 mW
+     - 14.3%
+     - 51.3%
 
 .. code-block:: text
 
@@ -252,3 +258,91 @@ GDS, the whole ``signoff`` run, the scan shift and four-state simulations
 on a routed netlist, flat timing, the final floorplan check and the IR-drop
 maps.
 
+
+
+Build on the ingress change (commit 1c90472)
+--------------------------------------------
+
+The ingress clock gate's enable terms other than ``s_axis_tvalid`` are kept
+as one net in the RTL (commit 1c90472, ``doc/plan.rst``, section RTL
+freeze), so synthesis now joins the port's valid in an OR2x2 next to the
+gate. The top was built again from synthesis with the flow of commit
+58c3ccc and taken through detailed routing, fill and GDS
+(``make coati_sme-final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 28,834 cells of the top's own
+   * - Scan
+     - chain 8 of 8,208 flops, chain 9 of 100, no lockup latch
+   * - Clock tree
+     - partitions' registers against the top's mean of 616.0 ps: 554.2,
+       584.9, 603.1 and 651.4 ps (partitions 3, 1, 0 and 2), 2,797 hold
+       buffers
+   * - Global routing
+     - no overflow, 4.8% of the resources, 384 mm of wire, setup WNS
+       +2.5 ps, TNS 0, hold +7.8 ps
+   * - Detailed routing
+     - 0 violations after 2 h 32 min on 8 threads (a second routing run
+       shared the machine), 64 iterations allowed
+   * - Final
+     - 34,596 logic cells (SLVT 7.3%), GDS with the four partition copies
+       merged
+
+The ingress gate's enable now meets with 32.7 ps at SS after global
+routing; its worst path comes from the reset register, no longer from the
+port:
+
+.. code-block:: text
+
+   u_core_reset.reset_west$_DFF_P_/CLK     605.8
+   ... four repair buffers, AND5, NAND2 (held_active)
+   _40105_/Y (OR2x2_ASAP7_75t_SL)          1272.2   data arrival
+   u_ingress.u_gate.u_icg/CLK             1358.3   less 51.5 of gating setup
+                                             32.7   slack (MET)
+
+The sign-off run of this layout and its misses are in
+``runs/coati_sme_signoff.rst``. In short: setup misses by 68.8 ps at SS
+on the level 6 SRAM's address, which the clock-tree repair loaded with 12
+hold buffers while the SRAM's clock pin took 289 ps of slew from a clock
+buffer 123.5 um away (the tree step places the SRAMs' clock buffers beside
+the tree net's driver, commit 652d5ed); the ingress registers are clocked
+about 70 ps before the mean (port skew); test_mode's net has no buffer;
+and the static drop reads 4.4% at the partition instances.
+
+Last repair on the routed top (trial)
+-------------------------------------
+
+``flow/lib/eco_final.tcl`` was written to mend these on the routed
+database: a clock buffer beside register clock pins whose edge is slow,
+clock buffers after the ingress gate until its registers reach the mean,
+buffers on ``test_mode`` (repair skips it while case analysis holds it),
+and hold delay cells, all on extracted wires. Run as the density-fill
+step's hook, it gave:
+
+.. code-block:: text
+
+   ECO start: setup -38.8 ps (slow), hold -18.9 ps (slow) and -12.1 ps (fast)
+   ECO: 12 clock pins on clknet_1_1_1_core_clk_regs over 70 ps at the slow corner get a buffer
+   ECO: u_ingress.u_gate.u_icg: 284 registers at 473.1 ps, all registers at 543.5 ps (slow)
+   ECO: u_ingress.u_gate.u_icg: 284 registers at 543.0 ps, all registers at 545.9 ps (slow)
+   Inserted 4 buffers in 1 nets.          (test_mode)
+   Found 400 endpoints with hold violations.
+   Inserted 230 hold buffers.
+   ECO: 326 cells new or resized (323 new)
+   ECO: 647 nets routed again
+
+The detailed router, started in this session of its own, then routed the
+whole top again (157,178 violations at 20% of its first pass, after 8
+minutes) and was stopped. The router's incremental mode reroutes only the
+touched nets when the repair runs in the session that routed the design,
+so the repair belongs in the detailed-routing stage, which costs a new
+detailed route. It is not in the make flow, and the final layout above
+has none of these repairs.
+
+Not done on this build: the drc check of the whole sign-off run (stopped
+unfinished, see ``runs/coati_sme_signoff.rst``).
