@@ -104,9 +104,11 @@ First review
        2.0% at the top and 0.4% in each partition.
      - ``scripts/bump_sources.py``, whose check runs in continuous
        integration on the top's floorplan (``make check-bumps-floorplan``,
-       72 pads, 9 x 8, one 50 um checkerboard), and the top's ``ir`` check
-       on those sources, which waits for the top's first whole sign-off
-       run (``runs/coati_sme_backend.rst``)
+       72 pads, 9 x 8, one 50 um checkerboard), the same check on the
+       top's final layout (``make check-bumps``, pass), and the top's
+       ``ir`` check on those sources in its first sign-off run, which
+       misses at 4.44% at the partition nodes
+       (``runs/coati_sme_signoff.rst``, ``signoff/pending``)
    * - DR-11
      - Cell ceilings of twice the estimates let oversized netlists pass.
      - Not adopted

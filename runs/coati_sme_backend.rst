@@ -344,5 +344,6 @@ so the repair belongs in the detailed-routing stage, which costs a new
 detailed route. It is not in the make flow, and the final layout above
 has none of these repairs.
 
-Not done on this build: the drc check of the whole sign-off run (stopped
-unfinished, see ``runs/coati_sme_signoff.rst``).
+The whole sign-off run of this layout finished in 72 minutes (SIGNOFF
+FAIL: ir, slack, clocks and electrical fail, 25 checks pass, drc among
+them; ``runs/coati_sme_signoff.rst``).
