@@ -73,22 +73,21 @@ What the misses come from
 * Setup at SS, 10 endpoints: the level 6 SRAM's address comes from the
   hand-off arbiter through 12 hold buffers (``hold*``, BUFx2) that the
   clock tree step's repair added; that repair gives the SRAMs' inputs
-  58 ps of extra hold uncertainty. The
-  SRAM's clock pin takes 115 ps of wire and 289 ps of slew from its clock
+  58 ps of extra hold uncertainty. The SRAM's clock pin takes 115 ps of wire and 289 ps of slew from its clock
   buffer, which the tree step placed beside the tree net's driver, 123.5 um
-  away. At global routing the same layout read +2.5 ps with estimated
-  wires.
+  away. At global routing the whole layout read +2.5 ps of setup with
+  estimated wires.
 * Hold, one endpoint in each corner and mode: ``scan_in[8]`` straight to
   chain 8's first scan input, whose port has a 0 ps minimum budget.
-* Port skew at SS: the 175 registers on port paths are the ingress
-  registers, on the ingress clock gate's branch, clocked about 70 ps
-  before the mean of all registers.
+* Port skew at SS: 173 of the 175 registers on port paths are over; the
+  worst are the ingress registers, on the ingress clock gate's branch,
+  clocked about 70 ps before the mean of all registers.
 * Clock pin slew at TT, 24 pins: the repair trial's search at SS found
   such pins on two nets next to the clock port, on two upper tree nets and
   on one leaf of the report merge's gated branch.
 * Electrical: ``test_mode``'s net from its port to two NOR2 gates has no
-  buffer. The flow's repair leaves it alone while the
-  constraints hold the port at 0.
+  buffer. The flow's repair leaves it alone while the constraints hold
+  the port at 0.
 * Static drop: the analysis takes each partition as one node drawing its
   own run's 52.9 mW, and the worst node is that node. The project's own map
   of the same layout (``make ir-map-sme``, 1.25 x full load, partitions'
@@ -96,7 +95,7 @@ What the misses come from
 
 The repairs for the clock, electrical and hold misses were tried on this
 layout and are in ``runs/coati_sme_backend.rst``, section Last repair on
-the routed top (trial). None of them is in the signed layout.
+the routed top (trial). None of them is in the layout that was run.
 
 Project checks on the same layout
 ---------------------------------
