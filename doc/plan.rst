@@ -515,6 +515,15 @@ and 3.0 mW for the 2048x39 when enabled every cycle, scaled by each SRAM's
 enable rate. The workload run gives deep-level enable rates of 0.98, 0.74,
 0.49 and 0.24 for levels 6 to 9 (``sme:test=workload``).
 
+The sign-off's power and drop figures count SRAM power otherwise. The SRAM
+Liberty charges 1.345 pJ on every clock edge, enabled or not, which is about
+2.8 mW for each SRAM clocked every cycle at 1 GHz. That is above the
+requirements' figures for the 256x64 and the 256x32, so the sign-off adds
+nothing for them, and it stays above those figures, since it charges every
+edge whether the SRAM is enabled or not. For the 2048x39 it adds the 0.2 mW
+that the Liberty falls short of the requirements' 3.0 mW
+(``power.macro_mw`` in ``signoff/coati_sme.limits.toml``).
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -176,3 +176,26 @@ change of commit 1c90472, which leaves the partition's sources alone:
 Its figures equal the third run's: setup +81.8 ps, hold +9.7 ps, static
 drop 0.146%, skew 37 ps, insertion 229 ps, 52.9 mW, 0 router markers. The
 deck ran on 40 of the die's 200 windows.
+
+Fifth run: the corrected limits
+-------------------------------
+
+The locked limits changed after the fourth run. The cell limit is now
+twice the partition's size at first synthesis (20,000 cells), a goal holds
+the outline between 17,900 and 18,700 um2, and nothing is added any more
+to the SRAMs' own power: their Liberty already charges 1.345 pJ on every
+clock edge, about 2.8 mW for each SRAM clocked every cycle, which is above
+the specification's 1.5 mW for a 256x64 and 1.0 mW for a 256x32. The same
+layout was run whole again with ``--record``
+(``signoff run signoff/coati_matcher.toml --out build/backend/signoff_matcher --record -j6``,
+12.7 minutes):
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=18665 ... power_mw=35.874 period_ns=1 setup_slack_ns=0.081827 hold_slack_ns=0.009734 ...
+   SIGNOFF PASS coati_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power fell from 52.9 to 35.9 mW, of which 33.9 mW is the SRAMs', and the
+static drop from 0.146% to 0.135% (0.94 mV). Timing, area and routing
+figures are unchanged.

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned size of the top's own logic
-cells = 30000
+# Twice the size of the top's own logic at first synthesis (28,859 cells),
+# which replaced the planned 15,000
+cells = 58000
 
 # Top share of the static drop budget at full load
 [limits]
@@ -50,12 +51,19 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# SRAMs enabled every cycle
+# The SRAM Liberty charges 1.345 pJ on each clock edge, about 2.8 mW per
+# SRAM clocked every cycle. That is above the specification's 1.5 mW for a
+# 256x64, so nothing is added for it, and 0.2 mW short of its 3.0 mW for
+# the 2048x39 pattern table, so that much is added to the table.
 [power.macro_mw]
-fakeram_256x64 = 1.5
-fakeram7_2048x39 = 3.0
+fakeram7_2048x39 = 0.2
 
 # Sustained throughput
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 7.99
+
+# Outline of four partitions, their channels and the band, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 161000
