@@ -20,13 +20,30 @@ module coati_core_reset (
     .rst_sync_n  (released)
   );
 
-  // One register per region, so every region leaves reset in the same cycle.
-  always_ff @(posedge core_clk) begin
+  // Give every region and partition a register of its own, placed beside the
+  // logic that it resets. Yosys merges flops with equal inputs unless the
+  // flop carries keep, which it takes only from an always_ff block, so each
+  // register has a block of its own.
+  (* keep *) always_ff @(posedge core_clk) begin
     reset_west <= ~released;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
     reset_middle <= ~released;
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
     reset_east <= ~released;
-    reset_column <= {4{~released}};
-    partition_rst_n <= {4{released}};
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_partition
+    (* keep *) always_ff @(posedge core_clk) begin
+      reset_column[part] <= ~released;
+    end
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      partition_rst_n[part] <= released;
+    end
   end
 
 endmodule

@@ -35,6 +35,8 @@ module coati_ingress
   logic              gated_clk;
   logic              active;
   logic [BEAT_W-1:0] incoming;
+  logic [BEAT_W-1:0] captured;
+  logic              captured_valid;
   logic [BEAT_W-1:0] head;
   logic [BEAT_W-1:0] spare;
   logic              head_valid;
@@ -42,6 +44,7 @@ module coati_ingress
   logic              head_valid_next;
   logic              spare_valid_next;
   logic              take;
+  logic              move;
   logic              pop;
   logic              advance;
   logic [63:0]       head_data;
@@ -57,15 +60,35 @@ module coati_ingress
   logic [LANES-1:0]  credit_full;
   logic [LANES-1:0]  lane_select;
 
-  // Clock only while beats or credits move. The terms other than the
-  // port's valid are kept as one net, so that synthesis joins the valid in
-  // the gate's last OR: it maps every input as arriving at once, and put the
-  // valid at the head of a four- and a five-input OR, which missed the
-  // gate's enable check at the top's global routing
-  // (runs/coati_sme_backend.rst).
-  (* keep *) logic held_active;
-  assign held_active = ~s_axis_tready | head_valid | (|beat_valid) | (|credit_return) | reset;
-  assign active = s_axis_tvalid | held_active;
+  // Capture the port on the free-running clock and gate only behind it. The
+  // gated branch is clocked ahead of the top's registers, so port registers
+  // behind the gate miss the port skew limit, and a gate enabled by the
+  // port's valid loses that lead from the port's budget.
+  assign incoming = {s_axis_tuser, s_axis_tdest, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
+  assign take = s_axis_tvalid & s_axis_tready;
+
+  // Raise ready while the skid pair has a free entry, so that a beat taken
+  // finds the capture register empty or leaving into the pair. At one beat
+  // per cycle the pair holds one beat, so ready stays high.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured_valid <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      captured_valid <= take | (captured_valid & ~move);
+      s_axis_tready <= ~(head_valid_next & spare_valid_next);
+    end
+  end
+
+  // load whenever ready
+  always_ff @(posedge clk) begin
+    if (s_axis_tready) begin
+      captured <= incoming;
+    end
+  end
+
+  // clock the rest only while beats or credits move
+  assign active = captured_valid | head_valid | (|beat_valid) | (|credit_return) | reset;
 
   coati_clock_gate u_gate (
     .clk         (clk),
@@ -75,8 +98,7 @@ module coati_ingress
   );
 
   // skid pair
-  assign incoming = {s_axis_tuser, s_axis_tdest, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
-  assign take = s_axis_tvalid & s_axis_tready;
+  assign move = captured_valid & ~spare_valid;
   assign advance = pop | ~head_valid;
   assign {head_user, head_dest, head_last, head_keep, head_data} = head;
 
@@ -84,9 +106,9 @@ module coati_ingress
     head_valid_next = head_valid;
     spare_valid_next = spare_valid;
     if (advance) begin
-      head_valid_next = spare_valid | take;
-      spare_valid_next = spare_valid & take;
-    end else if (take) begin
+      head_valid_next = spare_valid | move;
+      spare_valid_next = 1'b0;
+    end else if (move) begin
       spare_valid_next = 1'b1;
     end
   end
@@ -95,20 +117,18 @@ module coati_ingress
     if (reset) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
-      s_axis_tready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      s_axis_tready <= ~(head_valid_next & spare_valid_next);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (advance && (spare_valid || take)) begin
-      head <= spare_valid ? spare : incoming;
+    if (advance && (spare_valid || move)) begin
+      head <= spare_valid ? spare : captured;
     end
-    if (take && (spare_valid || !advance)) begin
-      spare <= incoming;
+    if (move && !advance) begin
+      spare <= captured;
     end
   end
 
