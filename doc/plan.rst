@@ -51,8 +51,10 @@ Units
      - Function
    * - top
      - ingress (``coati_ingress``)
-     - Registered ``s_axis_tready`` with a four-credit skid, routes payload
-       beats by ``tdest`` and configuration beats to the decoder
+     - Captures each beat on the ungated clock beside the registered
+       ``s_axis_tready``, holds it in a skid pair behind its clock gate,
+       routes payload beats by ``tdest`` and configuration beats to the
+       decoder
    * - top
      - lane feeder x8 (``coati_lane_feeder``)
      - Four beats of buffer, one byte per cycle onto ``lane_in_``, lane
@@ -260,12 +262,14 @@ Clock gating
 ------------
 
 Every stage's registers sit behind a clock gate (``coati_clock_gate`` on
-ICGx1_ASAP7_75t_R). A level stage's gate is enabled by the previous level's
+ICGx1_ASAP7_75t_R), except the ingress's capture register and
+``s_axis_tready``, the core reset registers and the synchronizers. A level stage's gate is enabled by the previous level's
 hit or its own valid walk, taken in the same cycle, so a stage empties when no
 walk arrives. The input stages, gathering pipelines, FIFOs, queues, feeders,
 merge and register slices are gated when they hold nothing. The test enable
 of every gate is ``scan_en``. In idle only the clock tree down to the gates,
-the synchronizers and a few handshake registers toggle.
+the ingress's 87 capture and ready flops, the reset registers, the
+synchronizers and a few handshake registers toggle.
 
 Scan
 ----
@@ -549,3 +553,43 @@ report, a review or a failing test, and is listed here with it.
        30, 20 of 20) and coverage (99.07% of lines, 98.28% of branches)
        are unchanged (``signoff run --only lock,design,bench,mutants,coverage``
        on this commit).
+   * - 03927a1
+     - ``coati_ingress``: the beat and its valid are captured from
+       ``s_axis_`` on the ungated ``core_clk``, next to the
+       ``s_axis_tready`` register, and the skid pair behind the clock gate
+       takes the beat from that capture register. The gate's enable no
+       longer has a port term, so the kept net of commit 1c90472 is
+       removed. Ready still rises only while the skid pair has a free
+       entry. The ingress therefore still takes one beat per cycle, but it
+       holds up to three beats behind a stalled lane instead of two, and a
+       beat reaches its lane feeder one cycle later. 87 flops are on the
+       ungated clock, and 86 of them are new.
+     - The top's first whole sign-off run, on the final layout of commit
+       1c90472, failed port skew at SS with 70.4 ps against 50 ps. The
+       registers on the ``s_axis_`` paths were on the ingress gate's branch,
+       which is clocked about 70 ps before the mean of the top's registers
+       (Engine top sign-off, What the misses come from). The gate's enable
+       came from ``s_axis_tvalid`` and was the one setup miss at global
+       routing on commit 58c3ccc, 67.2 ps at SS (Engine back end, Rebuild
+       on the frozen RTL). On this change the top's benches pass (12 of
+       12, workload throughput 8.00 bytes per cycle), as do mutants (29 of
+       30, 20 of 20) and coverage (99.09% of lines, 98.31% of branches)
+       (``signoff run --only lock,design,bench,mutants,coverage``).
+   * - 03927a1
+     - ``coati_core_reset``: the three region registers and each bit of
+       ``reset_column`` and ``partition_rst_n`` are separate flops. Each
+       is written in an ``always_ff`` block of its own with the keep
+       attribute, so that synthesis keeps all eleven and each can be placed
+       beside the logic it resets. The function is unchanged.
+     - Synthesis of commit 1c90472 merged the eleven registers into two
+       flops, ``u_core_reset.reset_west`` with 463 loads and
+       ``u_core_reset.partition_rst_n[0]``, so one flop drove the reset of
+       all four partitions across the band. Yosys merges flops with equal
+       inputs unless they carry keep, and it takes keep from an
+       ``always_ff`` block but not from a variable. A synthesis of this
+       change with the top's flow settings keeps the eleven registers by
+       name (``u_core_reset.reset_west``, ``reset_middle``, ``reset_east``,
+       ``reset_column[0]`` to ``[3]`` and ``partition_rst_n[0]`` to
+       ``[3]``), and each ``partition_rst_n`` flop drives only its own
+       partition. The benches, mutants and coverage figures are those of
+       the change above.

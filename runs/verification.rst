@@ -48,8 +48,10 @@ partition and six at the top. Eight were killed by new cases and checks:
   (``sme:test=contention``), and the partition bench checks that
   ``lane_in_idle`` stays low while a bundle or walk of a taken byte is owed.
 
-Two survivors are left. Neither changes an output that any input can reach,
-as far as the reasoning below goes. They are listed, not proved.
+Two survivors were left after that run. Neither changes an output that any
+input can reach from a reset state, as far as the reasoning below goes. The
+first is caught since the bench change described in the section Repeated
+core resets and a core run before reset, from a power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,104 @@ back to the drain state is no longer reached. Repeated clears during a long
 core reset used to reach it, and now only a core reset within about three
 cycles after a clear can, which no case does. The path is needed and is
 not tested.
+
+Repeated core resets and a core run before reset
+------------------------------------------------
+
+Two bench runs were extended, with no change to the RTL or to
+``tests/cases``. The figures below come from ``signoff run --only
+design,bench,mutants,coverage`` on the RTL of commit 8e1346c, once with the
+bench before the change and once with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Bench before
+     - Bench after
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Lines covered
+     - 99.07% (640 of 646)
+     - 99.38% (642 of 646)
+   * - Branches covered
+     - 98.28% (228 of 232)
+     - 98.71% (229 of 232)
+   * - Core cycles, ``sme:test=core_reset``
+     - 3,870
+     - 3,976
+   * - Core cycles, ``sme:test=contention``
+     - 10,420
+     - 10,635
+
+Clear request in the settle state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sme:test=core_reset`` now pulls ``core_rst_n`` low eight more times after
+the case's core reset, each time for 10 cycles, starting 1, 2 and so on up to
+8 ``core_clk`` edges after the release before it. No beat is offered in
+between. The resets that start 1 to 5 edges after a release reach the
+egress FIFO's read side while it waits for the write pointer copy to settle,
+and send it back to the drain state. A scratch build with a probe on the
+read side's state counted these five transitions. The coverage report no
+longer lists the path.
+
+Every run now also checks that between a core reset's release and the next
+accepted beat, ``m_axis_tvalid`` is high only with the record that was
+presented at the release. Nothing is written into the FIFO in that time, so
+any other record breaks the rule that the FIFO shows no record written before
+its last clear. A scratch copy of the reset bridge whose write pointer clear
+was tied low failed ``sme:test=core_reset`` with "record presented after core
+reset 1 before any beat was taken", six times.
+
+The path is reached, but its loss does not show in these runs. A scratch
+copy in which the settle state ignores the new request passes every run. The
+FIFO is empty then, so the read side goes on to the run state, reads
+nothing, sees the request and drains, only a few cycles later. The interface
+specification bounds no time for the clear after a core reset. Nor can the
+core write a record in that window, as far as the following reasoning goes.
+The core writes again two or three cycles after the read side drops its
+acknowledge, and a request that reaches the read side before its settle wait
+ends must have left the core within about 2.5 ns of that drop, a cycle after
+the core's own reset register has risen. This was not proved.
+
+Report FIFO survivor
+~~~~~~~~~~~~~~~~~~~~
+
+The survivor of the top's mutants run is draw 7: in ``coati_report_fifo.sv``,
+line 56, the ``!rst_n`` term of the control clock gate's enable stuck at 0,
+in lane 0 of partition 0. An idle FIFO is then not clocked during a reset,
+and its head and tail pointers keep their values.
+
+From a reset state the two pointers differ by the count modulo 4, so an idle
+FIFO has equal pointers and the skipped reset changes nothing. From a
+power-up state with a count that does not match the pointers, it does. The
+mutants run starts every register at all ones, which gives a count of 7 with
+equal pointers. ``sme:test=contention`` now runs the core for 200 cycles with
+``core_rst_n`` released before the first reset, with ``m_axis_tready`` high
+and no output checked until that reset's release. In that time the FIFO
+empties, and its tail ends one entry ahead of its head. The mutated FIFO keeps
+them apart through the reset, so the first bundle that waits in it later
+reads a stale entry. The run then fails with "unexpected record
+fffffc7fffffffff" and 18 more errors. Without the mutant the run passes from
+a start of zeros and of ones, and from three random starts. It also passed
+from ones and three random starts on the top's synthesized and final
+netlists in a scratch gate-level build. The ``gatesim`` check itself was not
+run.
+
+From a start of zeros no input exposes the mutant, and from random starts it
+was not exposed in three tries, since a random count can match the pointers.
+
+With both changes the top's mutants run leaves no survivor. Draw 90 of the
+control draw is set aside by the check's own rule, not proved. Coverage still
+misses the default items of the reset bridge's two state machines, which
+only an unused state code reaches, and one else arm in ``coati_lane_input.sv``
+(line 124).

@@ -15,6 +15,8 @@ module coati_sme_tb;
   localparam int WAIT_LIMIT = 10000;
   localparam int MAX_ERRORS = 30;
   localparam int PHASE_STEPS_MIN = 10;
+  localparam int FOLLOW_RESETS = 8;
+  localparam int POWER_UP_CYCLES = 200;
   localparam longint SEQ_SPAN = 1 << SEQ_W;
   localparam longint OFFSET_SPAN = 1 << OFFSET_W;
 
@@ -81,6 +83,8 @@ module coati_sme_tb;
   int run_index = 0;
   int unsigned random_state = 32'h1234_5678;
   int tail_cycles = 200;
+  int follow_resets = 0;
+  int power_up_cycles = 0;
   bit verbose = 1'b0;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCH} ready_policy_t;
@@ -165,6 +169,15 @@ module coati_sme_tb;
   int core_reset_number = 0;
   int core_reset_total = 0;
   int resets_with_record = 0;
+  bit core_reset_seen = 1'b0;
+  bit egress_checks = 1'b1;
+
+  // records presented between a core reset's release and the next beat
+  bit quiet_request = 1'b0;
+  bit quiet_window = 1'b0;
+  bit quiet_held = 1'b0;
+  logic [63:0] quiet_record = '0;
+  int quiet_errors = 0;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -254,11 +267,11 @@ module coati_sme_tb;
       abort_run($sformatf("unknown test name '%s'", test_name));
     end
     case (test_name)
-      "core_reset": begin ready_policy = READY_RANDOM; ready_percent = 70; end
+      "core_reset": begin ready_policy = READY_RANDOM; ready_percent = 70; follow_resets = FOLLOW_RESETS; end
       "egress_reset": begin ready_policy = READY_RANDOM; ready_percent = 60; end
       "replace": begin ready_policy = READY_RANDOM; ready_percent = 75; end
       "limits": begin ready_policy = READY_RANDOM; ready_percent = 80; end
-      "contention": begin ready_policy = READY_STRETCH; end
+      "contention": begin ready_policy = READY_STRETCH; power_up_cycles = POWER_UP_CYCLES; end
       "lanes": begin ready_policy = READY_RANDOM; ready_percent = 70; end
       "wrap": begin ready_policy = READY_RANDOM; ready_percent = 90; end
       "isolated": begin ready_policy = READY_RANDOM; ready_percent = 50; end
@@ -644,6 +657,7 @@ module coati_sme_tb;
     int bytes;
     beat = ingress_mem[index];
     beats_accepted++;
+    quiet_window = 1'b0;
 
     // configuration beats
     if (beat[73]) begin
@@ -740,6 +754,7 @@ module coati_sme_tb;
         repeat (RESET_CYCLES) @(posedge core_clk);
         #(core_period_ns * 0.3);
         core_rst_n = 1'b1;
+        quiet_request = 1'b1;
       end
       begin
         if (test_name == "reset_phase") begin
@@ -752,6 +767,26 @@ module coati_sme_tb;
     // Hold the beat back for four edges, since a beat taken then may be dropped.
     // From edge five on, taking it is an error.
     repeat (4) @(posedge core_clk);
+    if (follow_resets > 0) begin
+      follow_core_resets();
+    end
+  endtask
+
+  // Pull core_rst_n low again 1 to follow_resets edges after each release, so
+  // that the new clear request reaches the egress FIFO's read side in each
+  // step of the clear before it, its settling wait included.
+  task automatic follow_core_resets();
+    wait (core_rst_n);
+    for (int delay = 1; delay <= follow_resets; delay++) begin
+      repeat (delay) @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      $display("%t: core reset again %0d edges after the release, m_axis_tvalid %0b", $realtime, delay, m_axis_tvalid);
+      core_rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      core_rst_n = 1'b1;
+    end
+    $display("%t: %0d repeated core resets done, %0d records presented out of turn", $realtime, follow_resets, quiet_errors);
   endtask
 
   task automatic egress_reset_event();
@@ -785,6 +820,7 @@ module coati_sme_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     if (!core_rst_n) begin
+      core_reset_seen = 1'b1;
       core_low_edges++;
       core_high_edges = 0;
       core_tready_seen = 1'b0;
@@ -794,7 +830,7 @@ module coati_sme_tb;
           error("beat accepted while the core is in reset");
         end
       end
-    end else begin
+    end else if (core_reset_seen) begin
       core_low_edges = 0;
       if (core_high_edges < 1000000) begin
         core_high_edges++;
@@ -814,19 +850,10 @@ module coati_sme_tb;
     end
   end
 
-  // egress side: handshake rules, records and ready
-  always @(posedge egress_clk) begin
+  // judge one egress edge: handshake rules and records
+  function automatic void judge_egress();
     bit exempt;
     bit transfer;
-    if (!egress_rst_n) begin
-      egress_low_edges++;
-      egress_high_edges = 0;
-    end else begin
-      egress_low_edges = 0;
-      if (egress_high_edges < 1000000) begin
-        egress_high_edges++;
-      end
-    end
     exempt = !egress_rst_n || egress_high_edges <= 3;
 
     // apply the drop of a core reset
@@ -852,12 +879,47 @@ module coati_sme_tb;
     end
 
     transfer = m_axis_tvalid && m_axis_tready && egress_rst_n && egress_high_edges > 3;
+
+    // Until a beat is taken after a core reset, only the record presented at
+    // its release may show, since nothing has been written since the clear.
+    if (quiet_request) begin
+      quiet_request = 1'b0;
+      quiet_window = 1'b1;
+      quiet_held = m_axis_tvalid;
+      quiet_record = m_axis_tdata;
+    end
+    if (quiet_window && m_axis_tvalid && !(quiet_held && m_axis_tdata == quiet_record)) begin
+      quiet_errors++;
+      error($sformatf("record presented after core reset %0d before any beat was taken: %s", core_reset_number, describe(m_axis_tdata)));
+    end
+    if (quiet_window && transfer) begin
+      quiet_held = 1'b0;
+    end
+
     if (transfer) begin
       if (!m_axis_tlast) begin
         error($sformatf("m_axis_tlast low with record %s", describe(m_axis_tdata)));
       end
       check_record(m_axis_tdata);
       egress_force_high = 1'b0;
+    end
+  endfunction
+
+  // egress side: edges, checks and ready
+  always @(posedge egress_clk) begin
+    if (!egress_rst_n) begin
+      egress_low_edges++;
+      egress_high_edges = 0;
+    end else begin
+      egress_low_edges = 0;
+      if (egress_high_edges < 1000000) begin
+        egress_high_edges++;
+      end
+    end
+
+    // Judge nothing until the first core reset has dropped what the core ran into from power-up.
+    if (egress_checks) begin
+      judge_egress();
     end
     previous_valid = m_axis_tvalid;
     previous_ready = m_axis_tready;
@@ -866,7 +928,7 @@ module coati_sme_tb;
     // choose the next ready
     if (egress_hold) begin
       m_axis_tready <= 1'b0;
-    end else if (egress_force_high || ready_policy == READY_ALWAYS) begin
+    end else if (!egress_checks || egress_force_high || ready_policy == READY_ALWAYS) begin
       m_axis_tready <= 1'b1;
     end else if (ready_policy == READY_RANDOM) begin
       m_axis_tready <= (next_random() % 100) < ready_percent;
@@ -982,6 +1044,14 @@ module coati_sme_tb;
     end
     clear_lanes();
 
+    // Let the core run from power-up with its reset released in the runs that
+    // ask for it, so that the first reset meets a state that the core ran
+    // into rather than the simulator's start.
+    if (power_up_cycles > 0) begin
+      core_rst_n = 1'b1;
+      egress_checks = 1'b0;
+    end
+
     // clocks
     fork
       forever begin
@@ -1001,7 +1071,7 @@ module coati_sme_tb;
     fork
       begin
         longint budget;
-        budget = 40000 + 6 * longint'(beat_count) + 4 * (reset_kind.size() + 1) * WAIT_LIMIT + tail_cycles;
+        budget = 40000 + 6 * longint'(beat_count) + 4 * (reset_kind.size() + 1) * WAIT_LIMIT + tail_cycles + power_up_cycles;
         for (int i = 0; i < beat_count; i++) begin
           budget += ingress_mem[i][95:88];
         end
@@ -1020,12 +1090,20 @@ module coati_sme_tb;
         egress_rst_n = 1'b1;
       end
       begin
+        if (power_up_cycles > 0) begin
+          repeat (power_up_cycles) @(posedge core_clk);
+          #(core_period_ns * 0.3);
+          $display("%t: core reset after %0d cycles released from power-up", $realtime, power_up_cycles);
+          core_rst_n = 1'b0;
+        end
         repeat (RESET_CYCLES + 6) @(posedge core_clk);
         #(core_period_ns * 0.3);
         core_rst_n = 1'b1;
+        quiet_request = 1'b1;
+        egress_checks = 1'b1;
       end
     join_none
-    repeat (4) @(posedge core_clk);
+    repeat (power_up_cycles + 4) @(posedge core_clk);
 
     phase = "ingress";
     offer_beats();
