@@ -15,7 +15,7 @@ power_spef = $(if $(wildcard $(2)),$(1) $(2))
 
 # Every target reads the final netlists and databases as plain files, so
 # that none of them can start place-and-route.
-.PHONY: power-ratios power-ratios-matcher ir-maps ir-map-matcher ir-map-sme
+.PHONY: power-ratios power-ratios-matcher power-by-unit ir-maps ir-map-matcher ir-map-sme
 
 # standard-cell power ratios of the engine, from its own bench
 power-ratios: $(SME_NETLIST) $(MATCHER_NETLIST)
@@ -46,3 +46,9 @@ ir-map-sme: $(POWER_FLOW)/coati_sme/results/6_final.odb $(POWER_CHECKS)/power_co
 	$(IR_PYTHON) scripts/ir_map.py $< --power $(POWER_CHECKS)/power_coati_sme/power_ratios.json \
 	  --signoff signoff/coati_sme.toml $(call power_spef,--spef,$(SME_SPEF)) \
 	  --png $(POWER_PICTURES)/coati_sme_ir --out $(POWER_CHECKS)/ir_coati_sme
+
+# standard-cell power by unit and the walk counts, from the power-ratios activity
+power-by-unit: $(SME_NETLIST) $(MATCHER_NETLIST) $(POWER_CHECKS)/power_coati_sme/power_ratios.json
+	$(PYTHON) scripts/power_by_unit.py $(SME_NETLIST) --partition $(MATCHER_NETLIST) \
+	  --spef $(SME_SPEF) --partition-spef $(MATCHER_SPEF) \
+	  --activity $(POWER_CHECKS)/power_coati_sme --walks --out $(POWER_CHECKS)/power_by_unit

@@ -55,3 +55,11 @@ check-final-floorplan:
 	  | tee $(TIMING_CHECKS)/final_floorplan_coati_matcher.log
 	openroad -python -exit scripts/check_floorplan.py coati_sme $(FINAL_SME_DB) --final 2>&1 \
 	  | tee $(TIMING_CHECKS)/final_floorplan_coati_sme.log
+
+# clock arrival spread of the top by gated branch and unit, at the tree
+# stage and on the final layout
+CLOCK_SPREAD := $(TIMING_CHECKS)/clock_spread
+.PHONY: clock-spread
+clock-spread:
+	$(PYTHON) scripts/clock_spread.py $(BUILD)/flow/coati_sme/results/4_cts.odb --out $(CLOCK_SPREAD)/cts
+	$(PYTHON) scripts/clock_spread.py $(FINAL_SME_DB) --spef $(FINAL_SME_SPEF) --out $(CLOCK_SPREAD)/final

@@ -1,0 +1,668 @@
+Engine top power by unit
+========================
+
+The random-payload ratio misses its limit: ``make power-ratios`` reads 10.42
+mW of standard-cell power on random payload against 20.30 mW at full load,
+51.3% against the specification's 40%. This record splits both figures and
+the idle one by unit, shows that the workload run is full load, and lists
+what random payload clocks or toggles without need, with an estimate of
+what each change would save.
+
+What was run
+------------
+
+All figures come from the top's final netlist of RTL commit 1c90472 with
+its hand-off SPEF, and the partition's final netlist with its SPEF read at
+each of the four copies, at the typical corner. The activity is that of the
+last ``make power-ratios`` run, unchanged: the gate-level traces of the
+workload, random-payload and idle runs over their windows (1,286 to 2,566
+ns for the first two, 1,526 to 4,726 ns for idle). Every one of the 292,344
+pins has activity from the traces, and 1,894 of the 82,467 nets' drivers
+have no parasitics.
+
+``scripts/power_by_unit.py`` has OpenSTA write the power of every leaf
+instance, then quiets every register's clock pin and writes the registers
+again, so that each register's clock-pin power is the difference. Both
+final netlists are flat, but registers, clock gates and SRAMs keep their
+RTL instance path in their names. A clock buffer takes the unit of the
+registers and gates that it clocks, or counts as clock distribution when
+they span units. An unnamed cell takes the unit whose registers it feeds
+most. The script fails unless the instances' groups add up to each group of
+OpenSTA's own report within 1%, and unless quieting the clock pins leaves
+every other group unchanged. Its tables are in
+``build/checks/power_by_unit``.
+
+The level enables and deep walks were counted on the RTL bench of the same
+commit, traced over the same windows, before each rising edge of
+``core_clk``. The run is::
+
+   python3 scripts/power_by_unit.py build/flow/coati_sme/results/6_final.v \
+     --partition build/flow/coati_matcher/results/6_final.v \
+     --spef build/handoff/coati_sme/coati_sme.spef \
+     --partition-spef build/handoff/coati_matcher/coati_matcher.spef \
+     --walks --out build/checks/power_by_unit
+
+Where the power goes
+--------------------
+
+The clock network is the clock buffers, the clock gates and the registers'
+clock pins. The switching power of a clock net counts at the buffer or gate
+that drives it, so a register's clock-pin column holds only the internal
+power of its clock pin.
+
+.. list-table:: Standard-cell power by unit, mW (partition rows are four copies)
+   :header-rows: 1
+   :widths: 30 10 10 10 14 14 14
+
+   * - Unit
+     - Full load
+     - Random payload
+     - Idle
+     - Random, clock network
+     - Random, sequential
+     - Random, combinational
+   * - Ingress
+     - 0.839
+     - 1.078
+     - 0.002
+     - 0.693
+     - 0.201
+     - 0.184
+   * - Configuration decoder
+     - 0.002
+     - 0.004
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.003
+   * - Lane feeders
+     - 1.822
+     - 2.708
+     - 0.095
+     - 0.990
+     - 0.659
+     - 1.059
+   * - Report ports
+     - 0.025
+     - 0.011
+     - 0.010
+     - 0.010
+     - 0.000
+     - 0.001
+   * - Register slices
+     - 0.230
+     - 0.236
+     - 0.057
+     - 0.169
+     - 0.049
+     - 0.017
+   * - Hand-off arbiter
+     - 1.242
+     - 0.002
+     - 0.002
+     - 0.001
+     - 0.001
+     - 0.000
+   * - Deep level 6
+     - 0.384
+     - 0.026
+     - 0.026
+     - 0.025
+     - 0.000
+     - 0.000
+   * - Deep level 7
+     - 0.215
+     - 0.029
+     - 0.029
+     - 0.028
+     - 0.000
+     - 0.000
+   * - Deep level 8
+     - 0.174
+     - 0.025
+     - 0.025
+     - 0.025
+     - 0.000
+     - 0.000
+   * - Deep level 9
+     - 0.078
+     - 0.022
+     - 0.022
+     - 0.021
+     - 0.000
+     - 0.000
+   * - Deep report queue
+     - 0.930
+     - 0.018
+     - 0.018
+     - 0.013
+     - 0.004
+     - 0.001
+   * - Report merge
+     - 3.860
+     - 0.058
+     - 0.058
+     - 0.025
+     - 0.004
+     - 0.029
+   * - Egress FIFO
+     - 0.996
+     - 0.088
+     - 0.088
+     - 0.056
+     - 0.030
+     - 0.001
+   * - Resets
+     - 0.088
+     - 0.088
+     - 0.088
+     - 0.060
+     - 0.028
+     - 0.000
+   * - Clock distribution
+     - 0.621
+     - 0.621
+     - 0.621
+     - 0.621
+     - 0.000
+     - 0.000
+   * - Partition, lane input
+     - 2.169
+     - 2.501
+     - 0.047
+     - 1.916
+     - 0.410
+     - 0.176
+   * - Partition, root stage
+     - 0.129
+     - 0.192
+     - 0.115
+     - 0.115
+     - 0.000
+     - 0.077
+   * - Partition, level 1
+     - 0.443
+     - 0.150
+     - 0.141
+     - 0.146
+     - 0.002
+     - 0.003
+   * - Partition, level 2
+     - 0.546
+     - 0.310
+     - 0.122
+     - 0.118
+     - 0.000
+     - 0.192
+   * - Partition, level 3
+     - 0.598
+     - 0.278
+     - 0.121
+     - 0.118
+     - 0.000
+     - 0.159
+   * - Partition, level 4
+     - 0.622
+     - 0.221
+     - 0.122
+     - 0.118
+     - 0.000
+     - 0.103
+   * - Partition, level 5
+     - 0.661
+     - 0.228
+     - 0.121
+     - 0.118
+     - 0.000
+     - 0.110
+   * - Partition, gathering pipeline
+     - 0.952
+     - 0.354
+     - 0.016
+     - 0.010
+     - 0.012
+     - 0.332
+   * - Partition, report FIFO
+     - 0.154
+     - 0.112
+     - 0.039
+     - 0.022
+     - 0.053
+     - 0.038
+   * - Partition, lane credit
+     - 0.262
+     - 0.149
+     - 0.011
+     - 0.141
+     - 0.000
+     - 0.009
+   * - Partition, hand-off queue
+     - 1.479
+     - 0.135
+     - 0.135
+     - 0.111
+     - 0.012
+     - 0.012
+   * - Partition, configuration port
+     - 0.016
+     - 0.005
+     - 0.005
+     - 0.003
+     - 0.001
+     - 0.001
+   * - Partition, clock distribution
+     - 0.765
+     - 0.765
+     - 0.765
+     - 0.765
+     - 0.000
+     - 0.000
+   * - Total
+     - 20.301
+     - 10.417
+     - 2.903
+     - 6.442
+     - 1.467
+     - 2.508
+
+On random payload the clock network draws 6.44 of the 10.42 mW: 4.50 mW in
+clock buffers, 0.20 mW in clock gates and 1.74 mW in register clock pins.
+OpenSTA's own Clock group, 4.70 mW, holds the buffers and gates only, and
+counts the clock pins with the registers. Of the 4.50 mW of buffers, 1.39
+mW is the ungated distribution of both levels, 0.81 mW is the buffers that
+clock the SRAMs (every SRAM's clock is ungated, whether it reads or not),
+1.94 mW lies behind clock gates, and 0.37 mW feeds the gates and ungated
+registers of single units.
+
+The path that carries the bytes (ingress, lane feeders, lane input and root
+stage) draws 6.48 mW on random payload against 4.96 mW at full load. The
+workload's bytes toggle 0.10 to 0.13 times per bit and cycle in these
+registers and random bytes 0.40 to 0.50, so random payload costs more here
+than full load does. Levels 2 to 5 and the gathering pipeline hold no walk on random
+payload, yet they draw 0.90 mW in combinational cells, because the broadcast
+byte changes every cycle and drives their label compares and byte captures.
+The byte path, the ungated distribution (1.39 mW) and the clock buffers of
+the other SRAMs (0.69 mW) add up to 8.56 mW, more than the 8.12 mW that 40%
+of full load allows. Gating the levels better cannot meet the limit alone,
+and the byte path itself has to cost less.
+
+Partition copies in the power ratios
+------------------------------------
+
+``power_ratios.json`` gives each copy about 19.1 mW, which four times over
+is well above the 20.3 mW of standard cells. Each copy's figure there is its
+standard cells and its twelve SRAMs' estimate together, since the IR map
+takes both at the copy's pins. The standard cells are 2.20, 2.19, 2.20 and
+2.20 mW at full load (8.80 mW for the four copies, the same as the
+``power_report: copy`` lines of the check's log), and the SRAM estimate is
+16.88 mW a copy (ten node SRAMs at 1.5 mW and two root tables at 1.0 mW,
+each scaled by its enable rate of 0.98 to 1.00). The top's own cells draw
+the other 11.50 mW.
+
+Full load
+---------
+
+The specification's full load has every lane walk every local level, and
+the deep levels take a walk every cycle. The table counts, in each of the
+1,280 cycles of the window, how many of the eight lanes enable each level's
+SRAM, and whether the hand-off arbiter accepts a walk.
+
+.. list-table:: Level enables and deep walks per core_clk cycle, from the RTL traces
+   :header-rows: 1
+   :widths: 36 10 12 14 12 12
+
+   * - Count
+     - Maximum
+     - Full load, mean
+     - Full load, cycles at the maximum
+     - Full load, lowest lane
+     - Random payload, mean
+   * - Bytes compared, all lanes
+     - 8
+     - 8.000
+     - 100.0%
+     - 1.000
+     - 8.000
+   * - Level 0 SRAM reads, all lanes
+     - 8
+     - 8.000
+     - 100.0%
+     - 1.000
+     - 8.000
+   * - Level 1 SRAM enables, all lanes
+     - 8
+     - 8.000
+     - 100.0%
+     - 1.000
+     - 0.095
+   * - Level 2 SRAM enables, all lanes
+     - 8
+     - 7.969
+     - 97.0%
+     - 0.995
+     - 0.000
+   * - Level 3 SRAM enables, all lanes
+     - 8
+     - 7.938
+     - 93.9%
+     - 0.991
+     - 0.000
+   * - Level 4 SRAM enables, all lanes
+     - 8
+     - 7.905
+     - 90.9%
+     - 0.986
+     - 0.000
+   * - Level 5 SRAM enables, all lanes
+     - 8
+     - 7.873
+     - 87.9%
+     - 0.981
+     - 0.000
+   * - Walks leaving the gathering pipelines, all lanes
+     - 8
+     - 0.981
+     - 0.0%
+     - 0.122
+     - 0.000
+   * - Hand-off arbiter, deep report queue open
+     - 1
+     - 1.000
+     - 100.0%
+     - 
+     - 1.000
+   * - Hand-off arbiter, walks accepted
+     - 1
+     - 0.981
+     - 98.1%
+     - 
+     - 0.000
+   * - Deep level 6 walks
+     - 1
+     - 0.981
+     - 98.1%
+     - 
+     - 0.000
+   * - Deep level 7 walks
+     - 1
+     - 0.737
+     - 73.7%
+     - 
+     - 0.000
+   * - Deep level 8 walks
+     - 1
+     - 0.487
+     - 48.7%
+     - 
+     - 0.000
+   * - Deep level 9 walks
+     - 1
+     - 0.242
+     - 24.2%
+     - 
+     - 0.000
+
+The workload run is full load as the specification defines it. Every lane
+takes a byte in every cycle of the window, and the arbiter accepts a walk in
+98.1% of the cycles with the deep report queue never closed. The shortfall
+is the packets' ends: the workload's packets are 256 bytes long, and a walk
+never runs past its packet's last byte, so a walk that starts on one of a
+packet's last l - 1 bytes cannot reach level l. That caps each lane at
+1 - 4/256 = 0.984 walks a cycle at level 5, which the lanes reach (0.981 to
+0.988), and the hand-off at about 1 - 5/256 = 0.980. Deep levels 7 to 9
+take fewer walks because most deep walks end at a mismatch, which the
+record rate limit asks for. A workload with longer packets would raise
+the enables by these 2% at most.
+
+On random payload, 1.2% of the root reads start a walk (0.095 a cycle over
+eight lanes), and no walk reaches level 2.
+
+What random payload clocks or toggles without need
+--------------------------------------------------
+
+Each row is a change to the RTL that you can make without moving any
+function. The savings are estimates: a register's saving is its clock-pin
+power and its share of its gate's buffer tree, scaled by the clock pulses
+it would lose, and a combinational saving is the share of the measured
+power that the change would stop. None of the changes was simulated or
+built.
+
+.. list-table:: Proposed changes and their estimated savings
+   :header-rows: 1
+   :widths: 6 34 30 10 10 10
+
+   * - Item
+     - Change
+     - RTL file and signal
+     - Random (mW)
+     - Full (mW)
+     - Idle (mW)
+   * - A
+     - Load the broadcast byte only when a walk will compare it
+     - ``coati_lane_input.sv``, ``broadcast_byte``
+     - 1.0
+     - 0
+     - 0
+   * - B
+     - Capture the report offset only when a report can follow
+     - ``coati_lane_input.sv``, ``report_offset``
+     - 0.26
+     - 0
+     - 0
+   * - C
+     - Clock the sequence tags once a packet
+     - ``coati_lane_input.sv``, ``seq_count``, ``broadcast_seq``, ``report_seq``
+     - 0.43
+     - 0.43
+     - 0
+   * - D
+     - Count offsets in the broadcast register and drop ``offset_count``
+     - ``coati_lane_input.sv``, ``offset_count``, ``broadcast_offset``
+     - 0.29
+     - 0.29
+     - 0
+   * - E
+     - Give the feeder's packet and marker state a gate of its own
+     - ``coati_lane_feeder.sv``, ``sequence_number``, ``marker_*``, ``lane_enable``,
+       ``packet_enabled``, ``quiet``
+     - 0.30
+     - 0.30
+     - 0
+   * - F
+     - Clock the feeder's slot pointers only when beats move
+     - ``coati_lane_feeder.sv``, ``count``, ``write_index``, ``read_index``
+     - 0.10
+     - 0.10
+     - 0
+   * - G
+     - Clock the ingress spare only when written
+     - ``coati_ingress.sv``, ``spare``
+     - 0.21
+     - 0.21
+     - 0
+   * - H
+     - Hold the beat bus still at columns that take no beat
+     - ``coati_sme.sv``, ``g_column[*].g_lane[*].bus``
+     - 0.3
+     - 0.08
+     - 0
+   * - I
+     - Clock each SRAM from its stage's gate
+     - ``coati_level_stage.sv``, ``coati_deep_level.sv``, ``coati_report_merge.sv``,
+       the SRAMs' ``clk``
+     - 0.69
+     - 0.07
+     - 0.69
+   * - J
+     - Clock the lane credit registers from ``clk``
+     - ``coati_lane_credit.sv``, ``u_gate``
+     - 0.11
+     - 0.11
+     - -0.02
+
+A. Random payload changes ``broadcast_byte`` in every cycle, although a walk
+compares it in only 1.2% of them, and the byte drives every level's three
+label compares and the gathering pipeline's byte captures, 0.90 mW of
+combinational power in levels 2 to 5 and the gathering pipeline. Move
+``broadcast_byte`` from ``u_broadcast_gate`` to a gate of its own enabled
+by ``input_valid && byte_wanted``, with ``byte_wanted = stage_hit[0] ||
+(|level_live[LOCAL_LEVELS:1]) || gather_occupied`` formed in
+``coati_lane.sv``. A byte loaded at an edge is compared in the next cycle
+only by a level 1 walk that the root starts now (``stage_hit[0]``), by a
+walk that a live level passes on or holds, or by a gathering walk, so a
+level that compares always sees the byte that it sees today.
+``broadcast_last``, ``broadcast_offset`` and ``broadcast_seq`` stay where
+they are. ``stage_hit[0]`` already enables level 1's gate, so the new
+gate's enable arrives no later than the levels' own. The estimate is 0.17
+mW of clock and 0.19 mW of the register's data power, which are measured,
+and about 0.65 of the 0.90 mW of combinational power.
+
+B. ``report_offset`` is captured from ``broadcast_offset`` whenever a byte
+is compared, but a bundle uses it only in the cycle after a level reads a
+node for the first time. Enable its gate with ``broadcast_fresh &&
+(stage_hit[0] || (|level_live[LOCAL_LEVELS-1:1]))``, passed in from
+``coati_lane.sv``. A first read in the next cycle needs a walk that arrives
+now, from the root or from a live walk at one of levels 1 to 4. Keep ``report_seq``
+out of this gate (item C), since its value must carry over to a later
+report in the same packet.
+
+C. ``seq_count``, ``broadcast_seq`` and ``report_seq`` (24 registers a
+lane) are clocked with every byte and change once a packet, every 210 to
+260 cycles on these runs. Add a flag ``packet_first`` on ``control_clk``, set by
+reset, by ``close`` and by ``input_valid && input_last``, and cleared by any
+other ``input_valid``. Clock ``seq_count`` only on ``close || (input_valid
+&& input_last) || !rst_n``, ``broadcast_seq`` only on ``input_valid &&
+packet_first``, and ``report_seq`` only on ``broadcast_fresh &&
+broadcast_first``, where ``broadcast_first`` is a new register on
+``broadcast_clk`` that takes ``packet_first``. The flags are registers with a reset, so no
+enable is unknown after reset. The estimate is 0.47 mW less 0.04 mW for the
+two new flags and their gates.
+
+D. ``offset_count`` is a copy of ``broadcast_offset`` one byte ahead.
+Drop it and load ``broadcast_offset`` with ``packet_first ? 0 :
+broadcast_offset + 1``, which gives every byte the offset that it has
+today. This removes 14 registers a lane from a clock that runs with every
+byte.
+
+E. The feeder's one gate runs in every cycle that a lane streams and clocks
+39 registers, of which ``sequence_number``, ``marker_due``,
+``marker_waiting``, ``marker_request``, ``lane_enable``, ``packet_enabled``
+and ``quiet`` (16 bits) change a few times a packet. Put them on a second
+gate enabled by ``reset | (active & (enable_write | marker_ready |
+marker_request | marker_done | fence_end | (consume & (starting |
+head_last)) | quiet_clear | quiet_count))``, with ``quiet_clear = (quiet !=
+0) & (byte_taken | ~lane_in_idle)`` and ``quiet_count = (quiet !=
+QUIET_CYCLES) & lane_in_idle & ~byte_taken``. The factor ``active`` keeps
+every register from changing in a cycle in which it does not change today.
+
+F. ``count``, ``write_index`` and ``read_index`` change only when a beat
+arrives or the head beat's last byte leaves, a quarter of the cycles on
+streaming traffic. Put them on a gate enabled by ``reset | beat_valid |
+(consume & head_final)``.
+
+G. ``spare`` (85 registers) is on the ingress's one gate, which runs in
+every cycle of traffic, but it is written only when a beat arrives behind a
+waiting head, never on random payload. On commit 1c90472 its write
+condition carries ``s_axis_tvalid``, which missed the gate's enable check at
+global routing before. Commit 03927a1 captures the port on the
+free-running clock first, and there ``spare`` is written only on ``move &
+~advance``, which comes from registers. Clock it on a gate with that
+enable.
+
+H. The beat bus (``beat_data``, ``beat_keep``, ``beat_last``, 80 bits) fans
+out to 32 slot registers at the four western feeders and through
+``u_beat_bus_slice`` to the eastern ones. On random payload its bits toggle
+half the time and the unclocked slots' data pins draw 0.50 mW. In
+``g_column[part]``, AND ``bus`` with ``{BUS_W{|beat_valid[2*part +: 2]}}``
+(``beat_valid_east`` in ``g_east_beat``). A slot captures only in a cycle in
+which its own lane's ``beat_valid`` is set, so every captured value is
+unchanged. The estimate is three quarters of the slots' data-pin power in
+the western columns and half of it in the eastern ones.
+
+I. Every SRAM's clock is ungated, and its clock buffer draws 14 uW at a
+local level whether the SRAM reads or not: 0.58 mW for levels 1 to 5, 0.09
+mW for the deep levels and 0.02 mW for the pattern table, in every run. In
+``coati_level_stage.sv`` clock ``u_sram`` with ``stage_clk`` and add
+``cfg_write`` to ``u_gate``'s enable, since ``read_enable`` is then always
+inside the gate's enable. Do the same in ``coati_deep_level.sv`` with
+``config_write`` and in ``coati_report_merge.sv`` with ``pattern_write``.
+This also moves the SRAM clocks behind a gate, which the clock tree plan
+(design plan, section Clock trees) placed ahead of the registers for the
+SRAMs' hold time, so the backend must check hold on every SRAM input again.
+It would also cut the SRAM Liberty's own clock power, which the ratios do
+not count.
+
+J. The lane credit's gate is enabled in every cycle that a byte is offered
+and clocks two registers (``in_ready``, ``in_idle``) through three clock
+buffers, 0.13 mW. Clock both registers from ``clk``, which costs their
+clock pins, 0.02 mW, in idle.
+
+FIFO entries are not the problem: on random payload no report FIFO,
+hand-off queue, deep report queue or egress FIFO entry is clocked, and their
+registers draw leakage only.
+
+Effect on the ratios
+--------------------
+
+.. list-table:: Estimated ratios after the changes (standard cells, mW)
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Changes
+     - Full load
+     - Random payload
+     - Idle
+     - Random / full
+     - Idle / full
+   * - None (measured)
+     - 20.30
+     - 10.42
+     - 2.90
+     - 51.3%
+     - 14.3%
+   * - A to H and J
+     - 18.78
+     - 7.42
+     - 2.92
+     - 39.5%
+     - 15.5%
+   * - A to J
+     - 18.71
+     - 6.73
+     - 2.23
+     - 36.0%
+     - 11.9%
+
+Commit 03927a1, which came after the netlist measured here, adds the
+ingress capture register (85 bits and its valid) on the free-running clock,
+and loads it in every cycle in which ``s_axis_tready`` is high, idle
+included. By the same estimate that costs about 0.2 mW in every run, which
+alone would take idle to about 15.1% of full load. The table does not
+include it.
+
+The RTL changes A to H and J alone bring random payload just under its
+limit but push idle over its own, because they also cut full-load power.
+Item I is needed for idle. Sum the estimates only as a guide, since no
+change was built and each estimate is only as good as the share of buffer
+power that it assumes.
+
+Full load itself clocks registers that do not change. The merge's one gate
+clocks 1,397 registers in every cycle of the workload run, of which
+``head_bundle`` and ``spare_bundle`` (1,272 bits) change 0.001 times per bit
+and cycle, and that costs 3.3 mW of clock network. The hand-off arbiter's
+``head`` and ``spare`` (456 bits) cost 1.1 mW in the same way. Gating them
+per lane and partition would save up to about 4 mW at full load. After
+changes A to J that would raise the random-payload ratio from about 36% to
+about 46% and idle to about 15%, so that change needs further savings on
+random payload to keep both ratios.
+
+What was not run
+----------------
+
+No change above was written, simulated or built, and no figure after a
+change is measured. Power is at the typical corner only, with each
+register's clock pin split off by quieting it in OpenSTA, not by a
+Liberty table lookup of our own. The SRAMs are outside all figures. The
+unit of an unnamed cell is inferred from its connections, and 37 cells
+without power remain unattributed. The RTL traces for the walk counts are
+of the RTL bench, not the gate-level one, on the same windows.
