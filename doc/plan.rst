@@ -296,23 +296,45 @@ Clock trees
 Both levels build their trees with the flow's tree builder on M5 wire
 estimates, with the SRAMs' clock pins taken off the clock net first. Left on
 it, they would get a tree of their own, balanced apart from the registers.
-After the tree is built, each SRAM clock pin gets a buffer beside it, fed
-from the net one level above the nearest clock gate's leaf. The SRAM is then
-clocked about when the clock gates are, ahead of the registers behind them,
-which gives its 50 ps hold time room without many hold buffers.
+In the partition, each SRAM clock pin then gets a buffer beside it, fed
+from the net one level above the nearest clock gate's leaf, so that the SRAM
+is clocked about when the clock gates are, ahead of the registers behind
+them, which gives its 50 ps hold time room without many hold buffers.
 
-The top also takes the partitions' clock pins off. With them on, the tree
-builder delays the whole register tree to balance the partitions' own
-insertion delay, which the timing views state (about 200 ps at the slow
-corner), and timing after repair was 481.6 ps short. Each partition pin instead
-gets a buffer of its own, fed from the ``core_clk`` tree net whose arrival
-plus that buffer and its wire comes nearest the top registers' mean arrival
-less the partition's own delay, so that the partition's registers are
-clocked with the top's. At the top these buffers, and those of the SRAMs,
-stand beside the tree net's driver and drive the long wire themselves,
-which moves the registers' mean arrival less than buffers beside the pins. The top's SRAMs hang only on
-``core_clk`` clock gates, found by tracing each gate's clock back to its
-port.
+The top's tree is designed in three steps, since the tree builder alone
+spread the top's registers over 166 ps at the slow corner
+(``runs/coati_sme_clock_tree.rst``). The builder takes every clock gate's
+clock pin as one sink and balances the gates by the depth of the tree
+below each, with delay buffers above the shallow ones. A gate over 1,397
+registers had 284 ps of tree below it and one over four registers 21 ps,
+and the balance between them was coarse.
+
+* Before the tree is built, every gate that drives more than 48 registers
+  is split into copies, each driving one patch of them, cut by halving
+  along the longer side of the registers' bounding box. Every gate, copy or
+  not, then moves to the middle of its registers. The gated branches are
+  then short and alike, and the builder balances the gates' inputs.
+* The partitions' and SRAMs' clock pins are taken off the clock net too.
+  With the partitions on it, the builder delays the whole register tree to
+  balance their own insertion delay, which the timing views state (about
+  200 ps at the slow corner).
+* After the tree is built, each partition pin gets a branch of its own whose
+  arrival is the top registers' mean less the partition's own insertion
+  delay, so that the partition's registers are clocked with the top's. Each
+  SRAM pin gets one whose arrival is 40 ps before the mean, for the SRAM's
+  50 ps hold time. A branch starts at a buffer of the ungated tree, or on
+  the trunk from the port, chooses the one that needs the fewest buffers of
+  its own, and runs repeaters every 100 um to the pin. Buffers beside the pin
+  then make up the rest, and the last is sized to land nearest the wanted
+  arrival. The step measures every branch and stops the flow if a partition
+  pin is more than 25 ps or an SRAM pin more than 20 ps off.
+
+The ingress's capture register, its ``s_axis_tready`` register, the reset
+registers and the synchronizers are the only registers on the ungated
+trees, where the tree builder clocks them as plain sinks of the root. A
+trial that gave them a clock buffer for each patch, to be balanced like a
+gate, raised the registers' mean arrival by 144 ps and widened their
+spread, and was not kept (``runs/coati_sme_clock_tree.rst``).
 
 Floorplan
 ---------
@@ -495,10 +517,18 @@ over the die with VDD and VSS in a checkerboard, so the nearest bump of the
 same rail is 70.7 um away.
 
 The array is centred on the die, 9 by 8 bumps on the 424.4 x 379.1 um die.
-The M8 and M9 mesh is drawn from the same lattice: a VDD and VSS pair of
-1.6 um straps, 3.6 um apart, runs under every row of bumps on M8 and under
-every column on M9, and another pair half way between. Each bump's 16 um pad
-so lands on an M9 strap of its own rail, and ``scripts/bump_sources.py``
+The M8 and M9 mesh is drawn from the same lattice: one 1.6 um strap of each
+rail every 6.25 um, an eighth of the bump pitch, VSS and VDD alternating,
+with a pair centred on every row of bumps on M8 and on every column on M9.
+Each bump's 16 um pad so covers at least two straps of its own rail. The
+mesh is sized from the drop map of the first whole sign-off run, where a
+strap of each rail every 25 um took about 14.8 of the 31.4 mV under a
+partition; the denser mesh cuts its sheet resistance to a quarter
+(``runs/coati_sme_ir.rst``). Over the partitions, M7 straps join the
+partitions' M6 pins to the mesh, one of each rail every 5.4 um, with a pair
+straddling each partition's middle line, where the sign-off's analysis
+draws a partition's current. Each pad's points are on an M9 strap of its
+own rail, and ``scripts/bump_sources.py``
 writes the feed points for the sign-off drop analysis as five points along
 that strap under each pad (``signoff/coati_sme_bumps.toml``, from the top's
 floorplan with ``make coati_sme-bumps``). Its check mode, run in continuous

@@ -42,9 +42,11 @@ ir-map-matcher: $(POWER_FLOW)/coati_matcher/results/6_final.odb $(POWER_CHECKS)/
 	  $(call power_spef,--spef,$(MATCHER_SPEF)) \
 	  --png $(POWER_PICTURES)/coati_matcher_ir --out $(POWER_CHECKS)/ir_coati_matcher
 
-ir-map-sme: $(POWER_FLOW)/coati_sme/results/6_final.odb $(POWER_CHECKS)/power_coati_sme/power_ratios.json
+ir-map-sme: $(POWER_FLOW)/coati_sme/results/6_final.odb $(POWER_CHECKS)/power_coati_sme/power_ratios.json \
+  $(BUILD)/backend/signoff_matcher/report.json
 	$(IR_PYTHON) scripts/ir_map.py $< --power $(POWER_CHECKS)/power_coati_sme/power_ratios.json \
 	  --signoff signoff/coati_sme.toml $(call power_spef,--spef,$(SME_SPEF)) \
+	  --partition-run $(BUILD)/backend/signoff_matcher \
 	  --png $(POWER_PICTURES)/coati_sme_ir --out $(POWER_CHECKS)/ir_coati_sme
 
 # standard-cell power by unit and the walk counts, from the power-ratios activity

@@ -3,15 +3,18 @@
 TOP_BACKEND_CONFIG := flow/coati_sme/backend_config.mk
 TOP_RESULTS := $(call results,coati_sme)
 
-# ORFS on the top with the back end's settings, pinned to its cores
-top_backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS on the top with the back end's settings, pinned to its cores. The
+# top's detailed routing runs alone, so it takes the machine's free cores.
+TOP_ROUTE_CORES := 14
+top_backend_orfs = $(call top_backend_orfs_on,$(BACKEND_CORES))
+top_backend_orfs_on = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_BACKEND_CONFIG) \
 	WORK_HOME=$(FLOW_BUILD)/coati_sme \
 	RESULTS_DIR=$(TOP_RESULTS) \
 	LOG_DIR=$(FLOW_BUILD)/coati_sme/logs \
 	REPORTS_DIR=$(FLOW_BUILD)/coati_sme/reports \
 	OBJECTS_DIR=$(FLOW_BUILD)/coati_sme/objects \
-	NUM_CORES=$(BACKEND_CORES) \
+	NUM_CORES=$(1) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 
@@ -50,13 +53,14 @@ coati_sme-global-route: coati_sme-cts
 	  --output $(TOP_RESULTS)/5_1_grt.odb \
 	  -- $(top_backend_orfs) do-5_1_grt
 
+# detailed routing, with the last repair on the routed top in its session
 coati_sme-route: coati_sme-global-route
 	$(STAMP) --stamp $(call stamp,coati_sme,route) \
-	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk \
-	  --setting $(BACKEND_SETTINGS) \
+	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/eco_route.tcl flow/lib/setup.tcl \
+	  --setting $(BACKEND_SETTINGS) route_cores=$(TOP_ROUTE_CORES) \
 	  --upstream $(call stamp,coati_sme,global_route) \
 	  --output $(TOP_RESULTS)/5_route.odb \
-	  -- $(top_backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(call top_backend_orfs_on,$(TOP_ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist and GDS with the partitions' layouts merged in
 coati_sme-final: coati_sme-route

@@ -347,3 +347,64 @@ has none of these repairs.
 The whole sign-off run of this layout finished in 72 minutes (SIGNOFF
 FAIL: ir, slack, clocks and electrical fail, 25 checks pass, drc among
 them; ``runs/coati_sme_signoff.rst``).
+
+Where detailed routing spends its time
+--------------------------------------
+
+The top's detailed routing of the build on commit 1c90472 took 2 h 32 min
+on 8 threads (16 h 35 min of CPU), read from
+``build/flow/coati_sme/logs/5_2_route.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Markers after it
+   * - Pin access
+     - 5 min 19 s
+     -
+   * - 0
+     - 48 min 10 s
+     - 13,179
+   * - 1
+     - 58 min 45 s
+     - 1,449
+   * - 2
+     - 26 min 40 s
+     - 814
+   * - 3
+     - 14 min 5 s
+     - 28
+   * - 4
+     - 3 min 22 s
+     - 1
+   * - 5
+     - 1 min 15 s
+     - 0
+
+The first two passes take 71% of the time. The flow wrote the markers of
+every fifth pass only, so their layers and places were not recorded for
+passes 0 to 4. The top's routing step now writes them after every pass
+(``DETAILED_ROUTE_ARGS`` in ``flow/coati_sme/backend_config.mk``) and runs
+on 14 threads, since nothing else runs beside it, while every other stage
+stays on 8.
+
+Two trials settled where the last repair can run:
+
+* In a session of its own on a copy of ``5_2_route.odb``, three buffers
+  were added, the incremental global route rerouted only their 6 nets, and
+  the detailed router then went over the whole top at its first routing's
+  pace (10% of pass 0 in about 6 min on 4 threads, 151 markers at 20%). It
+  was stopped there.
+* On a small block routed by the flow, the repair ran in the routing
+  step's own session (``POST_DETAIL_ROUTE_TCL``). Hold repair added 25
+  buffers and the router routed the block clean again, with all its passes.
+  A setup repair that removed a buffer in that session crashed the router's
+  pin access (signal 11 in ``FlexPA::genInstRowPattern``).
+
+So the router runs its passes over the whole top again after any repair,
+however small. The last repair (``flow/lib/eco_route.tcl``) therefore runs
+in the routing step's session, removes no buffer, and changes nothing, so
+that the routing stands, unless the extracted timing, the clock pins' slew
+or the electrical checks show a miss.

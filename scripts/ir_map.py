@@ -16,7 +16,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_ratios import FLAVOURS, SRAM_POWER_MW, kit_libraries, read_text  # noqa: E402
 
 LOAD_FACTOR = 1.25
+LIMIT_PCT = 3.0
 SOURCE_SIZE_UM = 1.0
+PIN_SIZE_UM = 0.032
 PIXELS = 200
 COLOURS = [(0.0, (0.10, 0.10, 0.55)), (0.25, (0.00, 0.45, 1.00)), (0.5, (0.10, 0.80, 0.45)),
            (0.75, (1.00, 0.85, 0.00)), (1.0, (0.85, 0.05, 0.05))]
@@ -79,6 +81,65 @@ def write_sources(configuration, out, volts):
     return files
 
 
+def pin_draw(run, out, volts):
+    """Where a partition's own sign-off run drew its current from its pins
+
+    Each net's current file lists the segments of the partition's grid. Its
+    supply pins are its highest layer, so every segment from a pin node down
+    to a lower layer carries current out of the pins at that node."""
+    with open(os.path.join(run, "report.json")) as handle:
+        report = json.load(handle)
+    run_mw = report["figures"]["power_mw"]
+    draw = {"master": report["top"], "run_mw": run_mw, "nets": {}}
+    for net in ("VDD", "VSS"):
+        path = os.path.join(run, "ir", f"{net}.current.csv")
+        log = os.path.join(run, "ir", f"{net}.log")
+        for needed in (path, log):
+            if not os.path.exists(needed):
+                fail(f"no {needed} in the partition's run")
+        with open(path) as handle:
+            rows = list(csv.reader(handle))
+        if not rows or rows[0][:1] != ["Node0 Layer"]:
+            fail(f"{path} has no current header")
+        layers = {row[0] for row in rows[1:]} | {row[3] for row in rows[1:]}
+        pin_layer = max(layers, key=lambda name: int(name[1:]))
+        points = {}
+        for row in rows[1:]:
+            if (row[0] == pin_layer) == (row[3] == pin_layer):
+                continue
+            at = (row[1], row[2]) if row[0] == pin_layer else (row[4], row[5])
+            points[at] = points.get(at, 0.0) + float(row[6])
+        total_mw = 1000 * volts * sum(points.values())
+        if abs(total_mw - run_mw) > 0.01 * run_mw:
+            fail(f"{net} draws {total_mw:.3f} mW at the {pin_layer} pins in {path}, not the run's {run_mw:.3f} mW")
+        with open(log) as handle:
+            found = re.search(r"Worstcase IR drop: (\S+) V", handle.read())
+        if not found:
+            fail(f"no worst drop in {log}")
+        table = os.path.join(out, f"{net}.pins.csv")
+        with open(table, "w") as handle:
+            for (x, y), amps in points.items():
+                handle.write(f"{x},{y},{amps:.6e}\n")
+        draw["nets"][net] = {"table": table, "points": len(points), "layer": pin_layer,
+                             "own_mv": 1000 * float(found.group(1))}
+        say(f"{net}: {draw['master']} draws {total_mw:.3f} mW at {len(points)} points on {pin_layer}, "
+            f"its own worst drop {1000 * float(found.group(1)):.3f} mV ({run})")
+
+    # one small block for each net, with a pin on the pin layer, to draw the current
+    lef = os.path.join(out, "pins.lef")
+    with open(lef, "w") as handle:
+        handle.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
+        for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+            layer = draw["nets"][net]["layer"]
+            handle.write(f"MACRO ir_pin_{net}\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n"
+                         f"  SIZE {PIN_SIZE_UM} BY {PIN_SIZE_UM} ;\n  PIN {net}\n    DIRECTION INOUT ;\n"
+                         f"    USE {use} ;\n    PORT\n      LAYER {layer} ;\n"
+                         f"        RECT 0 0 {PIN_SIZE_UM} {PIN_SIZE_UM} ;\n    END\n  END {net}\nEND ir_pin_{net}\n\n")
+        handle.write("END LIBRARY\n")
+    draw["lef"] = lef
+    return draw
+
+
 def colour(value):
     """A colour of the scale for a value from 0 to 1"""
     for (low, low_colour), (high, high_colour) in zip(COLOURS, COLOURS[1:]):
@@ -106,7 +167,8 @@ def drop_grid(path, net, volts, die, macros):
 
     PDNSim draws each macro's current at one node, joined to all its supply
     pins, so a macro's drop is kept apart from the cells' and left off the
-    map."""
+    map. Points where a partition's current is drawn at its pins are mapped
+    with the cells, and their worst drop is kept for each copy."""
     left, bottom, right, top = die
     pitch = max(right - left, top - bottom) / PIXELS
     columns = max(1, int((right - left) / pitch + 0.5))
@@ -115,6 +177,9 @@ def drop_grid(path, net, volts, die, macros):
     xs, ys, drops = [], [], []
     macro_names = {name for name, _ in macros}
     macro_drops = {}
+    pin_drops = {}
+    cell_mv = None
+    cells = 0
     with open(path) as handle:
         for record in csv.DictReader(handle):
             voltage = float(record["Voltage"])
@@ -122,11 +187,17 @@ def drop_grid(path, net, volts, die, macros):
             if record["Instance"] in macro_names:
                 macro_drops[record["Instance"]] = max(drop, macro_drops.get(record["Instance"], 0.0))
                 continue
+            if record["Instance"].startswith("ir_pin_"):
+                copy = int(record["Instance"].split("_")[2])
+                pin_drops[copy] = max(drop, pin_drops.get(copy, 0.0))
+            else:
+                cell_mv = drop if cell_mv is None else max(cell_mv, drop)
+                cells += 1
             xs.append(float(record["X location"]))
             ys.append(float(record["Y location"]))
             drops.append(drop)
-    if not drops:
-        fail(f"{path} holds no instance voltage")
+    if cell_mv is None:
+        fail(f"{path} holds no cell voltage")
     column = numpy.clip(((numpy.array(xs) - left) / pitch).astype(int), 0, columns - 1)
     row = numpy.clip(((numpy.array(ys) - bottom) / pitch).astype(int), 0, rows - 1)
     values = numpy.array(drops)
@@ -140,7 +211,7 @@ def drop_grid(path, net, volts, die, macros):
                         for dy in (-1, 0, 1) for dx in (-1, 0, 1)], axis=0)
     grid[spread > -numpy.inf] = spread[spread > -numpy.inf]
     grid[filled > -numpy.inf] = filled[filled > -numpy.inf]
-    return grid, pitch, len(drops), max(drops), macro_drops
+    return grid, pitch, cells, cell_mv, macro_drops, pin_drops
 
 
 def draw(png, grid, pitch, die, macros, title, scale_top):
@@ -235,6 +306,8 @@ def main():
     parser.add_argument("--png", required=True, help="picture prefix: PREFIX_vdd.png and PREFIX_vss.png")
     parser.add_argument("--out", default="build/checks/ir")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--partition-run", help="the partition's own sign-off run: its current is drawn where that "
+                                                "run drew it from the pins, and its own drop is added at each copy")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     for path in (args.odb, args.power):
@@ -257,8 +330,10 @@ def main():
     if not sources:
         say("fed at the block pins of each net")
 
-    # partitions at the power their copies drew in the level's run
-    copies = power.get("copies", {})
+    # partitions at their pins as their own run drew the current, else at
+    # the power their copies drew in the level's run
+    pins = pin_draw(args.partition_run, args.out, volts) if args.partition_run else None
+    copies = {} if pins else power.get("copies", {})
     instance_power = " ".join(f"{name} {watts}" for name, watts in copies.items())
 
     libraries = []
@@ -275,6 +350,11 @@ def main():
                        IR_INSTANCE_POWER=instance_power,
                        IR_SOURCES_VDD=sources.get("VDD", ""),
                        IR_SOURCES_VSS=sources.get("VSS", ""),
+                       IR_PIN_MASTER=pins["master"] if pins else "",
+                       IR_PIN_LEF=pins["lef"] if pins else "",
+                       IR_PIN_POINTS_VDD=pins["nets"]["VDD"]["table"] if pins else "",
+                       IR_PIN_POINTS_VSS=pins["nets"]["VSS"]["table"] if pins else "",
+                       IR_VOLTS=str(volts),
                        IR_OUT=args.out)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ir_map.tcl")
     log = os.path.join(args.out, "ir_map.log")
@@ -293,9 +373,19 @@ def main():
     if len(reports) != 2:
         fail(f"expected two IR reports in {log}, found {len(reports)}")
     die, macros = read_layout(os.path.join(args.out, "layout.txt"))
+    copy_names = {}
+    if pins:
+        with open(os.path.join(args.out, "pin_copies.txt")) as handle:
+            for line in handle:
+                index, name = line.split()
+                copy_names[int(index)] = name.replace("\\", "")
+    limit_pct = LIMIT_PCT / LOAD_FACTOR
+    limit_mv = limit_pct / 100 * volts * 1000
+    failures = []
     results = {}
     for net, total, worst in reports:
-        grid, pitch, count, cell_mv, macro_drops = drop_grid(os.path.join(args.out, f"{net}.csv"), net, volts, die, macros)
+        grid, pitch, count, cell_mv, macro_drops, pin_drops = drop_grid(os.path.join(args.out, f"{net}.csv"), net,
+                                                                        volts, die, macros)
         worst_mv = float(worst) * 1000 * LOAD_FACTOR
         worst_pct = 100 * worst_mv / 1000 / volts
         cell_pct = 100 * cell_mv / 1000 / volts
@@ -309,17 +399,52 @@ def main():
         for name, drop in sorted(macro_drops.items()):
             shown = name.replace("\\", "")
             say(f"{net}:   {shown} {drop:.3f} mV")
+
+        # Each copy's drop at its pins and inside it add. The check is at
+        # full load, where the specification's limit is 2.4%.
+        if pins:
+            if sorted(pin_drops) != sorted(copy_names):
+                fail(f"{net}: {len(pin_drops)} of {len(copy_names)} partition copies have a drop at their pins")
+            inside_mv = pins["nets"][net]["own_mv"]
+            results[net]["partition_mv"] = {}
+            for index, scaled_mv in sorted(pin_drops.items()):
+                name = copy_names[index]
+                pin_mv = scaled_mv / LOAD_FACTOR
+                total_mv = pin_mv + inside_mv
+                results[net]["partition_mv"][name] = {"pins": pin_mv, "inside": inside_mv}
+                say(f"{net}: full load, {name} {pin_mv:.3f} mV at its pins and {inside_mv:.3f} mV inside, "
+                    f"{total_mv:.3f} mV or {100 * total_mv / 1000 / volts:.3f}% (limit {limit_pct:.1f}%)")
+                if total_mv > limit_mv:
+                    failures.append(f"{net} at {name}: {total_mv:.3f} mV over {limit_mv:.3f} mV at full load")
+            for label, scaled_mv in [("a cell", cell_mv)] + [(name.replace("\\", ""), value)
+                                                             for name, value in macro_drops.items()]:
+                if scaled_mv / LOAD_FACTOR > limit_mv:
+                    failures.append(f"{net} at {label}: {scaled_mv / LOAD_FACTOR:.3f} mV over {limit_mv:.3f} mV "
+                                    f"at full load")
         # The kit's font has no colon or percent sign.
         title = [f"{level}  {net}  static IR drop at {LOAD_FACTOR} x full-load power, typical corner, {volts} V",
                  "Estimate, since the SRAMs have no power views and each is taken at a fixed figure times its enable duty",
                  f"Worst at a cell {cell_mv:.3f} mV or {cell_pct:.3f} percent, fed at "
                  + ("the bumps" if net in sources else "the block pins") + ", grey where no cell is near",
                  f"Each macro draws its current at one node, which is left off the map, worst {macro_mv:.3f} mV"]
-        draw(f"{args.png}_{net.lower()}.png", grid, pitch, die, macros, title, max(cell_mv, 1e-6))
+        scale_top = max(cell_mv, 1e-6)
+        if pins:
+            worst_pin_mv = max(pin_drops.values())
+            title[2] = title[2].replace(", grey", f", at a partition pin {worst_pin_mv:.3f} mV, grey")
+            title[3] = (f"Partitions draw their own run's current at their pins, each SRAM at one node, "
+                        f"which is left off the map, worst {macro_mv:.3f} mV")
+            scale_top = max(scale_top, worst_pin_mv)
+        draw(f"{args.png}_{net.lower()}.png", grid, pitch, die, macros, title, scale_top)
     with open(os.path.join(args.out, "ir_map.json"), "w") as handle:
         json.dump({"level": level, "odb": args.odb, "load_factor": LOAD_FACTOR, "volts": volts, "nets": results},
                   handle, indent=2)
     print("ir_map: both maps written")
+    for failure in failures:
+        say(f"FAIL {failure}")
+    if failures:
+        return 1
+    if pins:
+        say(f"pass: every partition copy, cell and macro within {limit_pct:.1f}% at full load")
     return 0
 
 

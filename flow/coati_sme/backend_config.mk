@@ -21,6 +21,18 @@ export POST_CTS_TCL = flow/coati_sme/backend_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export COATI_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# registers behind one clock gate at most; larger gates are split
+export COATI_GATE_SINKS = 48
+# SRAM clock pins lead the registers' mean by this much, in ps, for the
+# SRAMs' 50 ps hold time; partition and SRAM pins land within their
+# tolerances of the wanted arrivals
+export COATI_SRAM_CLOCK_LEAD = 40
+export COATI_CLOCK_PIN_TOLERANCE = 25
+export COATI_SRAM_CLOCK_TOLERANCE = 20
+# clock branch repeaters stand this far apart, in um, and each is first
+# taken as this delay in ps at the slow corner
+export COATI_CLOCK_REPEATER_DISTANCE = 100
+export COATI_CLOCK_REPEATER_DELAY = 55
 export COATI_FLOW_SDC = constraints/coati_sme/func.sdc
 
 # repair margins, in ps and percent
@@ -28,8 +40,16 @@ export HOLD_SLACK_MARGIN = 10
 export COATI_SRAM_HOLD_UNCERTAINTY = 58
 export SLEW_MARGIN = 20
 
-# routing
+# routing, and the last repair on the routed top: clock pins over the
+# slew in ps at the slow corner get a buffer, hold is repaired to the margin
 export POST_GLOBAL_ROUTE_TCL = flow/lib/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = flow/lib/eco_route.tcl
+# the router's markers after every pass, to see where its time goes
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+export COATI_ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export COATI_ECO_CLOCK_SLEW = 70
+export COATI_ECO_HOLD_MARGIN = 10
+export COATI_ECO_SETUP_MARGIN = 0
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -21,163 +21,251 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   incr count
 }
 set mean [expr {$total / $count}]
-set target [expr {$mean - $inside}]
-say [format "registers' mean arrival %.1f ps, partition tree %.1f ps, partition pins wanted at %.1f ps" \
-  $mean $inside $target]
+set partition_target [expr {$mean - $inside}]
+set sram_target [expr {$mean - [setting COATI_SRAM_CLOCK_LEAD]}]
+say [format "registers' mean arrival %.1f ps, partition tree %.1f ps: partition pins wanted at %.1f ps, SRAM pins at %.1f ps" \
+  $mean $inside $partition_target $sram_target]
 
-# Each partition's pin gets a buffer of its own, fed from the core_clk tree
-# net whose driver's arrival, plus the new buffer and its wire, comes
-# nearest the wanted arrival. The buffer stands beside that net's driver and
-# drives the long wire itself, so the tree net keeps its own delay. The buffer and the wire are
-# first taken as 25 ps and 0.5 ps per um. A pin that then lands more than
-# 20 ps off is moved once to the net that makes up its measured error.
-set master [[ord::get_db] findMaster [setting COATI_MACRO_CLOCK_BUFFER]]
+# The feed points for the new branches as {net x y arrival}: every buffer
+# of the ungated core_clk tree, from the port down, offers its input net
+# and its output net at its own place, so that a branch can also start
+# from the trunk ahead of the tree's root.
 set drivers {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[string match clkbuf_*core_clk* $name] && ![string match *gated_clk* $name]} {
+set nets [list [[[block] findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
     set output [$inst findITerm Y]
-    lappend drivers [list $output [get_property [get_pins $name/Y] arrival_max_rise]]
+    # the tree builder's dummy loads drive nothing
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    lappend drivers [list $net $x $y [get_property [get_pins $name/A] arrival_max_rise]]
+    lappend drivers [list [$output getNet] $x $y [get_property [get_pins $name/Y] arrival_max_rise]]
+    lappend nets [$output getNet]
   }
 }
 if {![llength $drivers]} {
-  error "no core_clk tree buffer to feed the partitions from"
+  error "no core_clk tree buffer to feed the partitions and SRAMs from"
+}
+say "[expr {[llength $drivers] / 2}] core_clk tree buffers to feed the partitions and SRAMs from"
+
+proc pin_arrival {pin} {
+  estimate_parasitics -placement
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-proc nearest_driver {drivers x y wanted} {
-  set best ""
-  foreach entry $drivers {
-    lassign $entry output arrival
-    lassign [$output getAvgXY] found driver_x driver_y
-    set wire [to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    set error [expr {abs($arrival + 25.0 + 0.5 * $wire - $wanted)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $output $arrival $wire]
-    }
-  }
-  return [lrange $best 1 end]
-}
-
-set buffers {}
-foreach entry $::coati_partition_clocks {
-  lassign $entry inst_name pin_name
-  set iterm [[[block] findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  lassign [nearest_driver $drivers $x $y $target] output arrival wire
-  set buffer [odb::dbInst_create [block] $master "${inst_name}_clock_buffer"]
-  [$buffer findITerm A] connect [$output getNet]
-  set net [odb::dbNet_create [block] "${inst_name}_clock"]
+# A new clock buffer between a net and one pin, at the given place
+proc branch_buffer {feed iterm master name location} {
+  set buffer [odb::dbInst_create [block] $master $name]
+  set net [odb::dbNet_create [block] ${name}_net]
   $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$output getAvgXY] found driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
-  dict set buffers $inst_name [list $buffer $x $y]
-  say [format "%s/%s on %s, whose arrival is %.1f ps, %.0f um away" $inst_name $pin_name \
-    [[$output getNet] getName] $arrival $wire]
+  return $buffer
 }
 
-# move a pin that landed far off once, by its measured error
-estimate_parasitics -placement
+# Take a branch out again and put the pin back on the tree net
+proc remove_branch {iterm buffers feed} {
+  $iterm disconnect
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  $iterm connect $feed
+}
+
+# Build a branch from a tree net to a clock pin. Its buffers stand along
+# the way to the pin, one at the driver and one every repeater distance,
+# first across, then up or down, so that the tree net keeps its delay and
+# no wire is long. Buffers beside the pin are then added one at a time
+# until the pin is no longer early, and the last one is sized, or taken
+# out, to land nearest the wanted arrival. Returns the buffers.
+proc build_branch {iterm driver wanted prefix} {
+  lassign [$iterm getAvgXY] found x y
+  lassign $driver feed driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  set large [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set step [to_dbu [setting COATI_CLOCK_REPEATER_DISTANCE]]
+  set count [expr {max(1, int(ceil(double($distance) / $step)))}]
+  set buffers {}
+  set across [expr {abs($x - $driver_x)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$distance * $index / $count}]
+    if {$along <= $across} {
+      set point_x [expr {$driver_x + ($x >= $driver_x ? $along : -$along)}]
+      set point_y $driver_y
+    } else {
+      set point_x $x
+      set point_y [expr {$driver_y + ($y >= $driver_y ? 1 : -1) * ($along - $across)}]
+    }
+    set buffer [branch_buffer $feed $iterm $large ${prefix}_$index [list [expr {int($point_x)}] [expr {int($point_y)}]]]
+    lappend buffers $buffer
+    set feed [[$buffer findITerm Y] getNet]
+  }
+
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set now [pin_arrival $pin]
+  set before $now
+  set last ""
+
+  # One buffer beside the pin shows what a stage adds. The rest that the
+  # pin still lacks go in at once, then one at a time.
+  if {$now < $wanted} {
+    set last [branch_buffer [$iterm getNet] $iterm $small ${prefix}_[llength $buffers] [list [expr {int($x)}] [expr {int($y)}]]]
+    lappend buffers $last
+    set now [pin_arrival $pin]
+    set stage [expr {max(5.0, $now - $before)}]
+    set more [expr {int(($wanted - $now) / $stage)}]
+    for {set index 0} {$index < $more && [llength $buffers] < 24} {incr index} {
+      set last [branch_buffer [$iterm getNet] $iterm $small ${prefix}_[llength $buffers] [list [expr {int($x)}] [expr {int($y)}]]]
+      lappend buffers $last
+    }
+    if {$more > 0} {
+      set now [pin_arrival $pin]
+      set before [expr {$now - $stage}]
+    }
+  }
+  while {$now < $wanted && [llength $buffers] < 24} {
+    set before $now
+    set last [branch_buffer [$iterm getNet] $iterm $small ${prefix}_[llength $buffers] [list [expr {int($x)}] [expr {int($y)}]]]
+    lappend buffers $last
+    set now [pin_arrival $pin]
+  }
+  if {$last eq ""} {
+    return $buffers
+  }
+  set choice ""
+  foreach name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    $last swapMaster [[ord::get_db] findMaster $name]
+    set error [expr {abs([pin_arrival $pin] - $wanted)}]
+    if {$choice eq "" || $error < [lindex $choice 0]} {
+      set choice [list $error $name]
+    }
+  }
+  if {abs($before - $wanted) < [lindex $choice 0]} {
+    set feed [[$last findITerm A] getNet]
+    remove_branch $iterm [list $last] $feed
+    set buffers [lrange $buffers 0 end-1]
+  } else {
+    $last swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+  }
+  return $buffers
+}
+
+# Give a clock pin a branch of its own whose arrival at the slow corner is
+# within the tolerance of the wanted one. Tree buffers early enough for
+# the repeaters that their distance needs are
+# tried with the least time to make up first, so that a branch has few
+# buffers of its own, and a branch that lands late sends the search on to
+# feed points with that much more time in hand. Without one in the
+# tolerance, the nearest miss is built again.
+proc hang_clock_pin {inst_name pin_name wanted drivers tolerance} {
+  set iterm [[[block] findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set step [to_dbu [setting COATI_CLOCK_REPEATER_DISTANCE]]
+  set candidates {}
+  set earliest ""
+  foreach driver $drivers {
+    lassign $driver net driver_x driver_y arrival
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set count [expr {max(1, int(ceil(double($distance) / $step)))}]
+    set short [expr {$wanted - $arrival - [setting COATI_CLOCK_REPEATER_DELAY] * $count}]
+    if {$short >= 0} {
+      lappend candidates [list $short $distance $driver]
+    }
+    if {$earliest eq "" || $short > [lindex $earliest 0]} {
+      set earliest [list $short $distance $driver]
+    }
+  }
+  set candidates [lsort -real -index 0 $candidates]
+
+  # With none early enough, the branch from the feed point that promises
+  # the earliest arrival is tried too.
+  if {[lindex $earliest 0] < 0} {
+    lappend candidates $earliest
+  }
+  set prefix [string map {. _ [ _ ] _ \\ {}} $inst_name]_clock
+  set pin $inst_name/$pin_name
+  set nearest ""
+  set least -1e9
+  set tries 0
+  foreach candidate $candidates {
+    lassign $candidate short distance driver
+    if {$short < $least} {
+      continue
+    }
+    if {[incr tries] > 6} {
+      break
+    }
+    lassign $driver net driver_x driver_y arrival
+    set buffers [build_branch $iterm $driver $wanted $prefix]
+    set error [expr {[pin_arrival $pin] - $wanted}]
+    say [format "%s fed from %s (%.1f ps, %.0f um away) through %d buffers: %.1f ps off" \
+      $pin [$net getName] $arrival [to_microns $distance] [llength $buffers] $error]
+    if {abs($error) <= $tolerance} {
+      return $error
+    }
+    if {$nearest eq "" || abs($error) < abs([lindex $nearest 0])} {
+      set nearest [list $error $driver]
+    }
+    remove_branch $iterm $buffers $net
+
+    # A late branch asks the next feed point for that much more time.
+    if {$error > 0} {
+      set least [expr {max($least, $short + $error)}]
+    }
+  }
+  lassign $nearest error driver
+  build_branch $iterm $driver $wanted $prefix
+  set error [expr {[pin_arrival $pin] - $wanted}]
+  say [format "%s fed again from %s: %.1f ps off" $pin [[lindex $driver 0] getName] $error]
+  return $error
+}
+
+# partitions, then SRAMs
+set worst 0.0
 foreach entry $::coati_partition_clocks {
   lassign $entry inst_name pin_name
-  set error [expr {[get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - $target}]
-  if {abs($error) <= 20.0} {
-    continue
+  set error [hang_clock_pin $inst_name $pin_name $partition_target $drivers [setting COATI_CLOCK_PIN_TOLERANCE]]
+  if {abs($error) > [setting COATI_CLOCK_PIN_TOLERANCE]} {
+    error "partition clock pin $inst_name/$pin_name is $error ps off"
   }
-  lassign [dict get $buffers $inst_name] buffer x y
-  set input [$buffer findITerm A]
-  set feeder [[[[$input getNet] getFirstOutput] getInst] getName]
-  set feed [get_property [get_pins $feeder/Y] arrival_max_rise]
-  lassign [nearest_driver $drivers $x $y [expr {$feed + 25.0 - $error}]] output arrival wire
-  $input disconnect
-  $input connect [$output getNet]
-  say [format "%s/%s was %.1f ps off, moved to %s, whose arrival is %.1f ps" $inst_name $pin_name \
-    $error [[$output getNet] getName] $arrival]
+  set worst [expr {max($worst, abs($error))}]
 }
-
-# report the partitions' pin arrivals as built
-estimate_parasitics -placement
-foreach entry $::coati_partition_clocks {
-  lassign $entry inst_name pin_name
-  set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
-  say [format "%s/%s at %.1f ps, its registers about %.1f ps against the top's %.1f ps" $inst_name $pin_name \
-    $arrival [expr {$arrival + $inside}] $mean]
-}
-
-# The clock port at the root of a clock net, through the tree's buffers
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net $input
-  }
-  return ""
-}
-
-# Hang each SRAM clock pin on the core_clk register tree, above the leaf
-# of the nearest core_clk clock gate, as the partition does, but with the
-# buffer beside the net's driver, since the SRAMs stand far from it here. The gates of
-# the egress FIFO's read side are on egress_clk and are left out.
-set leaves {}
-foreach inst [[block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    if {[clock_port $net] eq "core_clk"} {
-      dict set leaves [$net getName] [$net getFirstOutput]
-    }
-  }
-}
-say "[dict size $leaves] core_clk clock gate leaves to hang the SRAMs from"
-set sram_master [[ord::get_db] findMaster [setting COATI_MACRO_CLOCK_BUFFER]]
 foreach entry $::coati_macro_clocks {
   lassign $entry inst_name pin_name
-  set iterm [[[block] findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  dict for {name driver} $leaves {
-    lassign [$driver getAvgXY] driver_found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
+  set error [hang_clock_pin $inst_name $pin_name $sram_target $drivers [setting COATI_SRAM_CLOCK_TOLERANCE]]
+  if {abs($error) > [setting COATI_SRAM_CLOCK_TOLERANCE]} {
+    error "SRAM clock pin $inst_name/$pin_name is $error ps off"
   }
-  set parent ""
-  foreach input [[$best getInst] getITerms] {
-    if {[$input isInputSignal]} {
-      set parent [$input getNet]
-    }
-  }
-  set buffer [odb::dbInst_create [block] $sram_master "${inst_name}_clock_buffer"]
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create [block] "${inst_name}_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lassign [[$parent getFirstOutput] getAvgXY] found parent_x parent_y
-  $buffer setLocation $parent_x $parent_y
-  $buffer setPlacementStatus PLACED
-  say [format "%s/%s from %s, above the leaf driver %.1f um away" $inst_name $pin_name \
-    [$parent getName] [to_microns $best_distance]]
+  set worst [expr {max($worst, abs($error))}]
 }
+say [format "partition and SRAM clock pins within %.1f ps of their wanted arrivals" $worst]
 
-# The flow's shared step below hangs nothing more.
+# The shared step below hangs nothing more.
 set ::coati_macro_clocks {}
 source flow/lib/post_cts.tcl
+
+# Test mode is constant in every mode, and the constraints hold it by case
+# analysis, which makes the global-route repair skip its net. It is freed
+# here, with no timing, so that repair buffers it. Sign-off holds it again.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
