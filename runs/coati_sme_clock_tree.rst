@@ -434,3 +434,63 @@ counted by the endpoints that it reaches, which is not always the
 endpoint that it was inserted for. The tree builder's own delay estimates,
 from which it chose the delay buffers, are not in its log and were not
 compared with the timed arrivals.
+
+The tree as designed: trials on the same placement
+--------------------------------------------------
+
+The tree step of ``flow/coati_sme/backend_pre_cts.tcl`` and
+``backend_post_cts.tcl`` (described in the design plan, section Clock trees)
+was tried on a copy of the same stitched placement, ``3_scan.odb`` of the
+build on commit 1c90472, in a scratch folder on 4 threads, and measured with
+``scripts/clock_spread.py`` on its ``4_cts.odb`` (estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tree stage
+     - Tree builder alone (above)
+     - Gates split and placed, pins on branches
+     - The same, ungated flops behind patch buffers
+   * - Clock gates
+     - 100
+     - 241
+     - 241
+   * - Top flops' mean arrival
+     - 624.0 ps
+     - 483.4 ps
+     - 627.6 ps
+   * - Spread of all top flops
+     - 171.6 ps
+     - 116.3 ps
+     - 116.3 ps
+   * - Spread without the 20 ungated flops
+     -
+     - 56.9 ps
+     - 87.4 ps
+   * - Gates' clock pins
+     - 337.5 to 647.7 ps
+     - 366.4 to 451.0 ps
+     - 472.4 to 599.8 ps
+   * - Partition pins against wanted
+     - -69.7 to +27.9 ps
+     - -10.7 to +7.5 ps
+     - -6.8 to +5.8 ps
+   * - SRAM pins before the mean
+     - 98.2 ps late to 95.9 ps early
+     - 41.6 to 60.1 ps
+     - 37.8 to 48.2 ps
+   * - Hold buffers at the tree step
+     - 2,797
+     - 1,885
+     - 1,669
+
+Without the patch buffers, the 20 ungated flops (reset and egress
+synchronizers) set both ends, 437.4 and 553.6 ps; the gated flops lie within
+56.9 ps. The patch buffers, meant to make the ungated flops a branch like a
+gate's, raised the whole tree by 144 ps and widened the gated flops' spread,
+so they were not kept. The hold buffers fell by a third, not by the order of
+magnitude aimed at: of the 1,885, 1,130 serve top flops' data inputs and 596
+scan inputs alone, on paths between branches whose clocks part near the root
+and carry the constraints' 5% derates over some 300 ps each. Global routing
+of the kept trial added 640 hold buffers and ended with setup +0.5 ps, hold
++10.0 ps and no overflow (4.7% of the routing resource used).
