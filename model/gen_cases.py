@@ -666,13 +666,26 @@ def sme_wrap(out):
 
 def sme_isolated(out):
     rng = random.Random(201)
-    patterns = numbered([b"abc", b"xyzuvwst", b"k", b"mnopqrstu", b"mnopqr"], rng)
+    long_texts = [b"defghij", b"xyzuvwst", b"mnopqrstu"]
+    patterns = numbered([b"abc", b"k", b"mnopqr"] + long_texts, rng)
     tables = compile_trie(patterns, entry_table(rng))
     packets = {}
     for lane in range(8):
         text = [b"abcq", b"xyzuvwst", b"k", b"mnopqrstu", b"mnopqrs"][lane % 5]
         before = filler(rng, b"abxymn", 3, patterns)
         packets[lane] = [before + text + filler(rng, b"abxymnopuvz", 400, patterns)]
+
+    # Cut each long pattern before its last byte, which starts the next
+    # packet, so that a walk that took a byte after its packet's end would
+    # match. Each cut falls after the third byte of a beat, so the two
+    # packets' bytes reach the lane back to back.
+    for lane in range(8):
+        for text in long_texts:
+            position = sum(len(packet) for packet in packets[lane])
+            padding = 8 + (3 - position - len(text[:-1])) % 8
+            head = filler(rng, b"abxymn", padding, patterns) + text[:-1]
+            tail = text[-1:] + filler(rng, b"abxymnopuvz", 12, patterns)
+            packets[lane] += [head, tail]
     beats = config_beats(tables) + round_robin(lane_streams(packets))
     write_sme(out, "isolated", beats)
 

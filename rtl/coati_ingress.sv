@@ -33,6 +33,7 @@ module coati_ingress
   localparam int CREDITS = 4;
 
   logic              gated_clk;
+  logic              spare_clk;
   logic              active;
   logic [BEAT_W-1:0] incoming;
   logic [BEAT_W-1:0] captured;
@@ -127,9 +128,18 @@ module coati_ingress
     if (advance && (spare_valid || move)) begin
       head <= spare_valid ? spare : captured;
     end
-    if (move && !advance) begin
-      spare <= captured;
-    end
+  end
+
+  // spare entry, written only behind a waiting head
+  coati_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (move & ~advance),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= captured;
   end
 
   // route the head beat

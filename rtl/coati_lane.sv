@@ -39,6 +39,8 @@ module coati_lane
   localparam int REPORT_OCCUPANCY_W = $clog2(REPORT_DEPTH + 2);
 
   logic                                accept;
+  logic                                byte_wanted;
+  logic                                report_wanted;
   logic                                input_valid;
   logic [7:0]                          input_byte;
   logic                                compare;
@@ -65,6 +67,14 @@ module coati_lane
   logic                                gather_occupied;
   logic                                busy;
 
+  // A byte loaded into the broadcast register is compared in the next cycle
+  // only by a walk that the root starts now, by one that a live level passes
+  // on or holds, or by a gathering walk. A level reads a node for the first
+  // time in the next cycle only for a walk that arrives now from the root or
+  // from a live walk at levels 1 to 4.
+  assign byte_wanted = stage_hit[0] || (|level_live) || gather_occupied;
+  assign report_wanted = stage_hit[0] || (|level_live[LOCAL_LEVELS-1:1]);
+
   // input register and broadcast
   coati_lane_input u_input (
     .clk              (clk),
@@ -76,6 +86,8 @@ module coati_lane
     .in_ready         (in_ready),
     .accept           (accept),
     .cfg_fence        (cfg_fence),
+    .byte_wanted      (byte_wanted),
+    .report_wanted    (report_wanted),
     .input_valid      (input_valid),
     .input_byte       (input_byte),
     .compare          (compare),
@@ -186,8 +198,6 @@ module coati_lane
   ) u_credit (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .in_valid         (in_valid),
     .accept           (accept),
     .input_valid      (input_valid),
     .compare          (compare),

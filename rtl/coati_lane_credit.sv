@@ -10,10 +10,8 @@ module coati_lane_credit
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
 
   // bytes on their way
-  input  logic                          in_valid,
   input  logic                          accept,
   input  logic                          input_valid,
   input  logic                          compare,
@@ -37,7 +35,6 @@ module coati_lane_credit
 
   localparam int NEED_W = $clog2(REPORT_DEPTH + HANDOFF_SHARE + 8);
 
-  logic              control_clk;
   logic [NEED_W-1:0] bytes_ahead;
   logic [NEED_W-1:0] report_need;
   logic [NEED_W-1:0] handoff_need;
@@ -56,14 +53,9 @@ module coati_lane_credit
   assign handoff_need = NEED_W'(handoff_count) - NEED_W'(handoff_leave)
                       + NEED_W'(gather_walks) + NEED_W'(compare && last_level_live) + bytes_ahead;
 
-  coati_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (in_valid || busy || !in_ready || !in_idle || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  always_ff @(posedge control_clk) begin
+  // Clock ready and idle on the free-running clock. A gate of their own
+  // would be open in every cycle of traffic and cost more than it saves.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       in_idle <= 1'b1;

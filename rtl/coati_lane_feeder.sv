@@ -30,7 +30,12 @@ module coati_lane_feeder (
   localparam logic [2:0] QUIET_CYCLES = 3'd4;
 
   logic        gated_clk;
+  logic        pointer_clk;
+  logic        packet_clk;
   logic        active;
+  logic        packet_change;
+  logic        quiet_clear;
+  logic        quiet_count;
   logic [63:0] slot_data [SLOTS];
   logic [7:0]  slot_keep [SLOTS];
   logic [7:0]  slot_last [SLOTS];
@@ -119,24 +124,20 @@ module coati_lane_feeder (
                       & ~fence & ~lane_in_valid & (quiet == QUIET_CYCLES) & lane_in_idle
                       & report_home;
 
-  always_ff @(posedge gated_clk) begin
+  // slot pointers, clocked when a beat arrives or the head beat leaves
+  coati_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (reset | beat_valid | (consume & head_final)),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (reset) begin
       write_index <= '0;
       read_index <= '0;
       count <= '0;
-      byte_index <= '0;
-      lane_in_valid <= 1'b0;
-      credit_return <= 1'b0;
-      lane_enable <= 1'b1;
-      in_packet <= 1'b0;
-      packet_enabled <= 1'b0;
-      sequence_number <= '0;
-      marker_due <= 1'b0;
-      marker_waiting <= 1'b0;
-      marker_request <= 1'b0;
-      quiet <= '0;
     end else begin
-      // slot pointers
       if (beat_valid) begin
         write_index <= write_index + 2'd1;
       end
@@ -144,11 +145,21 @@ module coati_lane_feeder (
         read_index <= read_index + 2'd1;
       end
       count <= count + 3'(beat_valid) - 3'(consume & head_final);
+    end
+  end
+
+  // head byte and output register
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      byte_index <= '0;
+      lane_in_valid <= 1'b0;
+      credit_return <= 1'b0;
+      in_packet <= 1'b0;
+    end else begin
       if (consume) begin
         byte_index <= head_final ? '0 : byte_index + 3'd1;
       end
 
-      // output register
       if (send) begin
         lane_in_valid <= 1'b1;
       end else if (lane_in_ready) begin
@@ -158,17 +169,46 @@ module coati_lane_feeder (
       // free a credit once the beat's last byte has left
       credit_return <= (discard & head_final) | (byte_taken & lane_in_final);
 
-      // lane enable
-      if (enable_write) begin
-        lane_enable <= enable_value;
-      end
-
       // packet state
       if (packet_end || fence_end) begin
         in_packet <= 1'b0;
       end else if (consume) begin
         in_packet <= 1'b1;
       end
+    end
+  end
+
+  // The lane enable, packet count, marker handshake and idle count change a
+  // few times a packet. Their gate opens only in a cycle in which one of
+  // them can change and the feeder's own gate is open.
+  assign quiet_clear = (quiet != '0) & (byte_taken | ~lane_in_idle);
+  assign quiet_count = (quiet != QUIET_CYCLES) & lane_in_idle & ~byte_taken;
+  assign packet_change = enable_write | marker_ready | marker_request | marker_done | fence_end
+                       | (consume & (starting | head_last)) | quiet_clear | quiet_count;
+
+  coati_clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (reset | (active & packet_change)),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
+    if (reset) begin
+      lane_enable <= 1'b1;
+      packet_enabled <= 1'b0;
+      sequence_number <= '0;
+      marker_due <= 1'b0;
+      marker_waiting <= 1'b0;
+      marker_request <= 1'b0;
+      quiet <= '0;
+    end else begin
+      // lane enable
+      if (enable_write) begin
+        lane_enable <= enable_value;
+      end
+
+      // packet state
       if (consume && starting) begin
         packet_enabled <= lane_enable;
       end

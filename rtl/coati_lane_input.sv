@@ -16,6 +16,10 @@ module coati_lane_input
 
   input  logic                cfg_fence,
 
+  // a walk will compare the next broadcast byte, or a first read may follow
+  input  logic                byte_wanted,
+  input  logic                report_wanted,
+
   // byte that enters the broadcast register at the next edge
   output logic                input_valid,
   output logic [7:0]          input_byte,
@@ -38,14 +42,17 @@ module coati_lane_input
 
   logic                control_clk;
   logic                input_clk;
+  logic                byte_clk;
   logic                broadcast_clk;
-  logic                counter_clk;
-  logic                report_clk;
+  logic                packet_clk;
+  logic                sequence_clk;
+  logic                offset_clk;
+  logic                tag_clk;
   logic                broadcast_fresh;
+  logic                broadcast_first;
   logic                packet_open;
   logic                input_last;
   logic                close;
-  logic [OFFSET_W-1:0] offset_count;
   logic [SEQ_W-1:0]    seq_count;
 
   assign accept = in_valid && in_ready;
@@ -91,7 +98,19 @@ module coati_lane_input
     input_last <= in_last;
   end
 
-  // broadcast register
+  // broadcast byte, loaded only when a walk will compare it
+  coati_clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (input_valid && byte_wanted),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
+    broadcast_byte <= input_byte;
+  end
+
+  // broadcast flags and offset
   coati_clock_gate u_broadcast_gate (
     .clk         (clk),
     .enable      (input_valid),
@@ -100,42 +119,61 @@ module coati_lane_input
   );
 
   always_ff @(posedge broadcast_clk) begin
-    broadcast_byte <= input_byte;
     broadcast_last <= input_last;
-    broadcast_offset <= offset_count;
-    broadcast_seq <= seq_count;
+    broadcast_first <= !packet_open;
+    broadcast_offset <= packet_open ? broadcast_offset + 1'b1 : '0;
   end
 
-  // offset and sequence counters
-  coati_clock_gate u_counter_gate (
+  // Count packets. The gate opens only at a packet's end or in reset, so
+  // the count steps on every edge that reaches it.
+  coati_clock_gate u_packet_gate (
     .clk         (clk),
-    .enable      (input_valid || close || !rst_n),
+    .enable      (close || (input_valid && input_last) || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (counter_clk)
+    .gated_clk   (packet_clk)
   );
 
-  always_ff @(posedge counter_clk) begin
+  always_ff @(posedge packet_clk) begin
     if (!rst_n) begin
-      offset_count <= '0;
       seq_count <= '0;
-    end else if (close || (input_valid && input_last)) begin
-      offset_count <= '0;
+    end else begin
       seq_count <= seq_count + 1'b1;
-    end else if (input_valid) begin
-      offset_count <= offset_count + 1'b1;
     end
   end
 
-  // tag of the byte compared last
-  coati_clock_gate u_report_gate (
+  // sequence tag of the packet's first byte
+  coati_clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (broadcast_fresh),
+    .enable      (input_valid && !packet_open),
     .test_enable (scan_en),
-    .gated_clk   (report_clk)
+    .gated_clk   (sequence_clk)
   );
 
-  always_ff @(posedge report_clk) begin
+  always_ff @(posedge sequence_clk) begin
+    broadcast_seq <= seq_count;
+  end
+
+  // offset of the byte compared last, kept only where a first read follows
+  coati_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (broadcast_fresh && report_wanted),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
     report_offset <= broadcast_offset;
+  end
+
+  // sequence tag of the byte compared last, which changes with its packet
+  coati_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (broadcast_fresh && broadcast_first),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     report_seq <= broadcast_seq;
   end
 

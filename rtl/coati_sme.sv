@@ -250,14 +250,18 @@ module coati_sme
   for (genvar part = 0; part < PARTITIONS; part++) begin : g_column
     localparam bit FAR = (part >= PARTITIONS / 2);
 
-    logic        column_fence;
-    logic        column_write;
-    logic        column_enable_write;
-    logic [3:0]  column_table;
-    logic [7:0]  column_addr;
-    logic [63:0] column_data;
+    logic             column_fence;
+    logic             column_write;
+    logic             column_enable_write;
+    logic [3:0]       column_table;
+    logic [7:0]       column_addr;
+    logic [63:0]      column_data;
+    logic [BUS_W-1:0] column_bus;
 
+    // Hold the beat bus at zero in a cycle in which neither feeder of the
+    // column takes a beat, so that the slots' data pins stay still.
     if (FAR) begin : g_east
+      assign column_bus = beat_bus_east & {BUS_W{|beat_valid_east[2*part +: 2]}};
       assign column_fence = fence_east;
       assign column_write = partition_write_east;
       assign column_enable_write = enable_write_east;
@@ -265,6 +269,7 @@ module coati_sme
       assign column_addr = write_addr_east[NODE_W-1:0];
       assign column_data = write_data_east;
     end else begin : g_west
+      assign column_bus = {beat_last, beat_keep, beat_data} & {BUS_W{|beat_valid[2*part +: 2]}};
       assign column_fence = fence;
       assign column_write = partition_write;
       assign column_enable_write = enable_write;
@@ -274,17 +279,14 @@ module coati_sme
     end
 
     for (genvar lane = 2 * part; lane < 2 * part + 2; lane++) begin : g_lane
-      logic [BUS_W-1:0] bus;
-      logic             valid;
-      logic             credit;
+      logic valid;
+      logic credit;
 
       if (FAR) begin : g_east_beat
         assign valid = beat_valid_east[lane];
-        assign bus = beat_bus_east;
         assign credit_return_east[lane] = credit;
       end else begin : g_west_beat
         assign valid = beat_valid[lane];
-        assign bus = {beat_last, beat_keep, beat_data};
         assign credit_return[lane] = credit;
       end
 
@@ -293,9 +295,9 @@ module coati_sme
         .scan_en        (scan_en),
         .reset          (reset_column[part]),
         .beat_valid     (valid),
-        .beat_data      (bus[63:0]),
-        .beat_keep      (bus[71:64]),
-        .beat_last      (bus[79:72]),
+        .beat_data      (column_bus[63:0]),
+        .beat_keep      (column_bus[71:64]),
+        .beat_last      (column_bus[79:72]),
         .credit_return  (credit),
         .fence          (column_fence),
         .enable_write   (column_enable_write),

@@ -372,6 +372,90 @@ def window(level, kind, text):
     return start, end
 
 
+# activity files
+
+VCD_COMMANDS = {"$dumpvars", "$dumpall", "$dumpon", "$dumpoff", "$end"}
+SCALAR_VALUES = set("01xXzZuU")
+
+
+def clean_activity(kind, path):
+    """Leave the bench's real variables out of an activity file, in place.
+
+    OpenSTA's read_vcd has no case for a real value change, so it takes the
+    identifier code after the value for a statement of its own. A code that
+    begins with '#' stops it with "Error: stoll", and one that begins with a
+    value character is read as a change of another variable. No real drives
+    a pin, so the reals are dropped. Every other line must parse, or the
+    check fails."""
+    temporary = path + ".clean"
+
+    def refuse(number, message):
+        os.remove(temporary)
+        fail(f"{kind}: {path} line {number}: {message}")
+
+    reals = set()
+    codes = set()
+    dropped = 0
+    number = 0
+    with open(path) as source, open(temporary, "w") as target:
+        # declarations
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if fields[:1] == ["$enddefinitions"]:
+                target.write(line)
+                break
+            if "$var" in fields:
+                if fields[0] != "$var" or fields[-1] != "$end" or len(fields) not in (6, 7):
+                    refuse(number, f"unparsed declaration '{line.strip()}'")
+                if fields[1] in ("real", "realtime"):
+                    reals.add(fields[3])
+                    continue
+                codes.add(fields[3])
+            target.write(line)
+        else:
+            refuse(number, "no $enddefinitions")
+        if reals & codes:
+            refuse(number, f"identifier code {sorted(reals & codes)[0]} is both a real and a wire")
+
+        # value changes
+        for number, line in enumerate(source, number + 1):
+            tokens = line.split()
+            kept = []
+            index = 0
+            while index < len(tokens):
+                token = tokens[index]
+                if token[0] == "#":
+                    if not token[1:].isdigit():
+                        refuse(number, f"bad time '{token}'")
+                    kept.append(token)
+                elif token[0] in SCALAR_VALUES:
+                    if token[1:] not in codes:
+                        refuse(number, f"change of an undeclared variable '{token}'")
+                    kept.append(token)
+                elif token[0] in "bBrR":
+                    if index + 1 == len(tokens):
+                        refuse(number, f"value '{token}' without an identifier code")
+                    code = tokens[index + 1]
+                    index += 1
+                    if token[0] in "rR" and code in reals:
+                        dropped += 1
+                    elif token[0] in "bB" and code in codes:
+                        kept += [token, code]
+                    else:
+                        refuse(number, f"change of an undeclared variable '{token} {code}'")
+                elif token in VCD_COMMANDS:
+                    kept.append(token)
+                else:
+                    refuse(number, f"unparsed token '{token}'")
+                index += 1
+            if kept or not tokens:
+                target.write(" ".join(kept) + "\n")
+    os.replace(temporary, path)
+    misread = sum(1 for code in reals if code[0] in SCALAR_VALUES or code[0] in "#bB")
+    say(f"{kind}: left {len(reals)} real variables and {dropped} of their changes out of {path}, "
+        f"{misread} of them with a code that read_vcd takes for a time or a change; {len(codes)} codes kept")
+
+
 # power of one window
 
 def report_power(args, level, netlists, spefs, copies, activity, log):
@@ -525,6 +609,10 @@ def main():
                      "\n  ".join(summary_lines(gate_text)))
         with open(os.path.join(args.out, "windows.json"), "w") as handle:
             json.dump(windows, handle)
+
+    # drop the bench's reals before OpenSTA reads the files
+    for kind, path in activity.items():
+        clean_activity(kind, path)
 
     # power of each window
     results = {}
