@@ -36,7 +36,7 @@ coati_sme-cts: coati_sme-scan coati_matcher-routed-views
 	$(STAMP) --stamp $(call stamp,coati_sme,cts) \
 	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk 'constraints/coati_sme/*.sdc' \
 	    flow/lib/cts_stage.tcl flow/coati_sme/backend_pre_cts.tcl \
-	    flow/coati_sme/backend_post_cts.tcl flow/lib/post_cts.tcl flow/lib/cts.tcl flow/lib/setup.tcl \
+	    flow/coati_sme/backend_post_cts.tcl flow/lib/post_cts.tcl flow/lib/cts.tcl flow/lib/clock_repair.tcl flow/lib/setup.tcl \
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_sme,scan) $(call stamp,coati_matcher,routed_views) \
 	  --output $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
@@ -56,7 +56,7 @@ coati_sme-global-route: coati_sme-cts
 # detailed routing, with the last repair on the routed top in its session
 coati_sme-route: coati_sme-global-route
 	$(STAMP) --stamp $(call stamp,coati_sme,route) \
-	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/eco_route.tcl flow/lib/setup.tcl \
+	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/eco_route.tcl flow/lib/clock_repair.tcl flow/lib/setup.tcl \
 	  --setting $(BACKEND_SETTINGS) route_cores=$(TOP_ROUTE_CORES) \
 	  --upstream $(call stamp,coati_sme,global_route) \
 	  --output $(TOP_RESULTS)/5_route.odb \

@@ -23,6 +23,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export COATI_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # registers behind one clock gate at most; larger gates are split
 export COATI_GATE_SINKS = 48
+# ungated registers are clocked at least this close, in ps, to their
+# clock's mean at the slow corner
+export COATI_UNGATED_WINDOW = 20
 # SRAM clock pins lead the registers' mean by this much, in ps, for the
 # SRAMs' 50 ps hold time; partition and SRAM pins land within their
 # tolerances of the wanted arrivals

@@ -260,6 +260,66 @@ foreach entry $::coati_macro_clocks {
 }
 say [format "partition and SRAM clock pins within %.1f ps of their wanted arrivals" $worst]
 
+# Registers on the ungated core_clk tree hang on the tree builder's own
+# register tree, whose long leaf wires clocked the ingress's capture
+# register from 55 ps before the registers' mean to 63 ps after it. Each
+# group of them on one net whose mean lies outside the window gets a
+# buffer beside it, hung on a branch of its own as the partitions' pins
+# are, so that the group lands at the mean.
+source flow/lib/clock_repair.tcl
+set window [setting COATI_UNGATED_WINDOW]
+set of_clock [dict create]
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  dict set of_clock [get_full_name $pin] 1
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set master [[ord::get_db] findMaster [setting COATI_MACRO_CLOCK_BUFFER]]
+set count 0
+estimate_parasitics -placement
+dict for {name pins} [ungated_register_pins] {
+  set clocked {}
+  foreach pin $pins {
+    if {[dict exists $of_clock [get_full_name $pin]]} {
+      lappend clocked $pin
+    }
+  }
+  if {![llength $clocked]} {
+    continue
+  }
+  set arrival [mean_arrival $clocked]
+  if {abs($arrival - $mean) <= $window} {
+    continue
+  }
+  set iterms [lmap pin $clocked {sta::sta_to_db_pin $pin}]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set n [llength $iterms]
+  set buffer [buffer_loads [[lindex $iterms 0] getNet] $iterms [$master getName] "ungated_clock_[incr count]" \
+    [list [expr {$x / $n}] [expr {$y / $n}]]]
+  estimate_parasitics -placement
+  set input [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+  set wanted [expr {$input + $mean - [mean_arrival $clocked]}]
+  hang_clock_pin [$buffer getName] A $wanted $drivers $window
+  estimate_parasitics -placement
+  say [format "%d ungated registers on %s moved from %.1f to %.1f ps against a mean of %.1f ps" \
+    $n $name $arrival [mean_arrival $clocked] $mean]
+}
+
+# Every register clock pin whose edge is still slow gets a buffer of its own.
+estimate_parasitics -placement
+buffer_slow_clock_pins [setting COATI_ECO_CLOCK_BUFFER] [setting COATI_ECO_CLOCK_SLEW] tree_clock
+
 # The shared step below hangs nothing more.
 set ::coati_macro_clocks {}
 source flow/lib/post_cts.tcl

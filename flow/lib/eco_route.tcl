@@ -12,6 +12,7 @@
 # session crashed the router's pin access.
 
 source flow/lib/setup.tcl
+source flow/lib/clock_repair.tcl
 
 set eco_hold_margin [setting COATI_ECO_HOLD_MARGIN]
 set eco_setup_margin [setting COATI_ECO_SETUP_MARGIN]
@@ -23,55 +24,6 @@ proc eco_extract {} {
   set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
   write_spef $spef
   read_spef $spef
-}
-
-# A buffer between a net and some of its loads, at the given place
-proc eco_buffer_loads {net iterms master_name name location} {
-  set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create [block] $master $name]
-  set branch [odb::dbNet_create [block] ${name}_net]
-  $branch setSigType [$net getSigType]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# Register clock pins whose slew at the slow corner is over the limit get
-# a clock buffer of their own beside them, driven from the same net.
-proc eco_clock_sink_slews {master_name limit_ps} {
-  set crowded [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $limit_ps} {
-      set iterm [sta::sta_to_db_pin $pin]
-      # only standard-cell registers: a macro's or a partition's clock
-      # latency is balanced by the tree step
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      dict lappend crowded [[$iterm getNet] getName] $iterm
-    }
-  }
-  set count 0
-  dict for {name iterms} $crowded {
-    set net [[block] findNet $name]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      set location [[$iterm getInst] getLocation]
-      incr x [lindex $location 0]
-      incr y [lindex $location 1]
-    }
-    set n [llength $iterms]
-    eco_buffer_loads $net $iterms $master_name "eco_clock_[incr count]" [list [expr {$x / $n}] [expr {$y / $n}]]
-    say "ECO: $n clock pins on $name over $limit_ps ps at the slow corner get a buffer"
-  }
 }
 
 # instances and their masters before the repair
@@ -94,7 +46,7 @@ set before [eco_snapshot]
 global_route -start_incremental
 
 # the clock side first, since it moves hold and setup
-eco_clock_sink_slews [setting COATI_ECO_CLOCK_BUFFER] [setting COATI_ECO_CLOCK_SLEW]
+buffer_slow_clock_pins [setting COATI_ECO_CLOCK_BUFFER] [setting COATI_ECO_CLOCK_SLEW] eco_clock
 repair_design -verbose
 if {[worst_slack -corner slow -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
