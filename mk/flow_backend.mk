@@ -27,7 +27,7 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) cores=$(BACKEND_CORES)
 # stitch the chains right after placement, then legalize
 coati_matcher-scan: coati_matcher-place
 	$(STAMP) --stamp $(call stamp,coati_matcher,scan) \
-	  --input $(BACKEND_CONFIG) flow/coati_matcher/config.mk scripts/scan_stitch.tcl flow/lib/setup.tcl \
+	  --input $(BACKEND_CONFIG) flow/coati_matcher/config.mk scripts/scan_stitch.tcl flow/lib/scan.tcl flow/lib/setup.tcl \
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,place) \
 	  --output $(MATCHER_RESULTS)/3_scan.odb \

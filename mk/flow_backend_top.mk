@@ -25,7 +25,7 @@ top_backend_run = $(top_backend_orfs) RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STE
 # stitch the chains right after placement, then legalize
 coati_sme-scan: coati_sme-place
 	$(STAMP) --stamp $(call stamp,coati_sme,scan) \
-	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk scripts/scan_stitch_top.tcl flow/lib/setup.tcl \
+	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk scripts/scan_stitch_top.tcl flow/lib/scan.tcl flow/lib/setup.tcl \
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_sme,place) \
 	  --output $(TOP_RESULTS)/3_scan.odb \
