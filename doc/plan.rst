@@ -263,13 +263,18 @@ Clock gating
 
 Every stage's registers sit behind a clock gate (``coati_clock_gate`` on
 ICGx1_ASAP7_75t_R), except the ingress's capture register and
-``s_axis_tready``, the core reset registers and the synchronizers. A level stage's gate is enabled by the previous level's
+``s_axis_tready``, each lane's ``in_ready`` and ``in_idle``, the core
+reset registers and the synchronizers. A level stage's gate is enabled by the previous level's
 hit or its own valid walk, taken in the same cycle, so a stage empties when no
 walk arrives. The input stages, gathering pipelines, FIFOs, queues, feeders,
-merge and register slices are gated when they hold nothing. The test enable
-of every gate is ``scan_en``. In idle only the clock tree down to the gates,
-the ingress's 87 capture and ready flops, the reset registers, the
-synchronizers and a few handshake registers toggle.
+merge and register slices are gated when they hold nothing. Registers that
+change far less often than their stage takes a byte have gates of their
+own: the lane's broadcast byte, which is loaded only for a walk that will
+compare it, its report offset and sequence tags, the feeder's slot pointers
+and packet state, and the ingress's spare entry. The test enable of every
+gate is ``scan_en``. In idle only the clock tree down to the gates,
+the ingress's 87 capture and ready flops, the lanes' 16 credit flops, the
+reset registers, the synchronizers and a few handshake registers toggle.
 
 Scan
 ----
@@ -285,10 +290,10 @@ chain 9 its ``egress_clk`` flops. In ``scan_shift`` both ``scan_en`` and
 Every flop of both levels is clocked on the rising edge of one clock, and no
 chain mixes clocks, so no lockup latch is needed. The partition's chains hold
 1,219 and 1,220 flops. At the top, chains 0 to 7 are each one partition
-chain between port buffers, chain 8 holds 8,208 flops and chain 9 holds 96.
-Chain 8 sets the shift time, about 8,200 shift cycles. The stitching keeps
+chain between port buffers, chain 8 holds 8,303 flops and chain 9 holds 100.
+Chain 8 sets the shift time, about 8,300 shift cycles. The stitching keeps
 each synchronizer's stages in order and ends no chain on a synchronizer
-stage (``scripts/scan_stitch.tcl``, ``scripts/scan_stitch_top.tcl``).
+stage (``scripts/scan_stitch.tcl``, ``scripts/scan_stitch_top.tcl``, with the procedures both share in ``flow/lib/scan.tcl``).
 
 Clock trees
 -----------
@@ -300,6 +305,9 @@ In the partition, each SRAM clock pin then gets a buffer beside it, fed
 from the net one level above the nearest clock gate's leaf, so that the SRAM
 is clocked about when the clock gates are, ahead of the registers behind
 them, which gives its 50 ps hold time room without many hold buffers.
+Each lane's ``in_ready`` and ``in_idle`` are the partition's only registers
+on the ungated clock, and the tree builder clocks them as plain sinks of the
+root.
 
 The top's tree is designed in three steps, since the tree builder alone
 spread the top's registers over 166 ps at the slow corner
@@ -331,10 +339,16 @@ and the balance between them was coarse.
 
 The ingress's capture register, its ``s_axis_tready`` register, the reset
 registers and the synchronizers are the only registers on the ungated
-trees, where the tree builder clocks them as plain sinks of the root. A
-trial that gave them a clock buffer for each patch, to be balanced like a
-gate, raised the registers' mean arrival by 144 ps and widened their
-spread, and was not kept (``runs/coati_sme_clock_tree.rst``).
+trees. The tree builder clocks them from a register tree of its own, whose
+long leaf wires clocked the ingress's capture register from 55 ps before
+the registers' mean to 63 ps after it. After the tree is built, each group
+of them on one net whose mean lies more than 20 ps from the registers' mean
+gets a buffer beside it, hung on a branch of its own as the partitions'
+pins are, so that the group lands at the mean. Last, every register clock
+pin whose slew at the slow corner is over 70 ps gets a buffer beside it.
+A trial that gave the ungated registers a clock buffer for each patch
+before the tree, to be balanced like a gate, raised the registers' mean
+arrival by 144 ps, and was not kept (``runs/coati_sme_clock_tree.rst``).
 
 Floorplan
 ---------
@@ -623,3 +637,137 @@ report, a review or a failing test, and is listed here with it.
        ``[3]``), and each ``partition_rst_n`` flop drives only its own
        partition. The benches, mutants and coverage figures are those of
        the change above.
+   * - a15ab9a
+     - ``coati_lane_input``, ``coati_lane``: ``broadcast_byte`` has a clock
+       gate of its own, enabled by ``input_valid`` and ``byte_wanted``. The
+       lane raises ``byte_wanted`` while the root starts a walk
+       (``stage_hit[0]``), a local level holds a live walk or the gathering
+       pipeline holds a walk, which are the only walks that compare the next
+       broadcast byte. ``broadcast_last`` and ``broadcast_offset`` stay on
+       the broadcast register's gate. Every compare sees the byte that it
+       saw before.
+     - The random-payload standard-cell power of commit 1c90472 is 51.3% of
+       full load against 40% (``make power-ratios``). On random payload the
+       broadcast byte changes in every cycle, but a walk compares it in only
+       1.2% of them, and it drives the label compares of levels 2 to 5 and
+       the gathering pipeline's byte captures. The estimated saving is 1.0 mW
+       on random payload (Engine top power by unit, What random payload
+       clocks or toggles without need). On this change and those below, the
+       partition's benches pass (11 of 11 runs), as do its mutants (30 of
+       30, 20 of 20), and its coverage is 100% of lines and 100% of
+       branches. The top's benches pass (12 of 12, workload throughput 8.00
+       bytes per cycle), its mutants reach 30 of 30 and 19 of 20, and its
+       coverage is 99.40% of lines and 99.16% of branches (``signoff run
+       --only lock,design,bench,mutants,coverage`` at both levels, with the
+       top's isolated case extended as described below the table). On
+       synthesized netlists of both levels without parasitics or clock
+       trees (``scripts/power_ratios.py`` with ``--partition``), random
+       payload falls from 54.7% to 36.3% of full load and idle moves from
+       5.3% to 6.2%, with full load at 8.72 mW before and 8.18 mW after.
+       These figures leave out the clock trees, which draw most of what the
+       changes save, so the ratios of the final netlists must be measured
+       again.
+   * - a15ab9a
+     - ``coati_lane_input``, ``coati_lane``: ``report_offset`` is loaded
+       only when a level can read a node for the first time in the next
+       cycle, that is while the root starts a walk or a live walk sits at
+       one of levels 1 to 4 (``report_wanted``). A bundle uses the offset
+       only in that cycle, so every bundle keeps its offset.
+     - ``report_offset`` was loaded with every compared byte. The estimated
+       saving is 0.26 mW on random payload (Engine top power by unit, What
+       random payload clocks or toggles without need). The checks are those
+       of the first change above.
+   * - a15ab9a
+     - ``coati_lane_input``: the sequence tags are clocked once a packet.
+       ``seq_count`` is clocked only at a packet's end, a fence's close or a
+       reset, ``broadcast_seq`` only when a packet's first byte enters the
+       broadcast register, and ``report_seq`` only when that byte is
+       compared. A new flag, ``broadcast_first``, marks that byte. The
+       first-byte condition is ``!packet_open``, which is set by exactly the
+       events that start a packet. Every tag keeps its value in every cycle.
+     - The 24 tag registers of each lane were clocked with every byte and
+       change once a packet. The estimated saving is 0.43 mW on random
+       payload and at full load (Engine top power by unit, What random
+       payload clocks or toggles without need). The checks are those of
+       the first change above.
+   * - a15ab9a
+     - ``coati_lane_input``: ``offset_count`` is removed. The broadcast
+       register loads ``broadcast_offset`` with 0 for a packet's first byte
+       and with its own value plus one for every other byte, which is the
+       offset that each byte had before.
+     - ``offset_count`` was a copy of ``broadcast_offset`` one byte ahead, 14
+       registers a lane on a clock that ran with every byte. The estimated
+       saving is 0.29 mW on random payload and at full load (Engine top
+       power by unit, What random payload clocks or toggles without need).
+       With the flag of the change above, the synthesized partition has 26
+       flops fewer (2,413 against 2,439) and four clock gates more (64
+       against 60). The checks are those of the first change above.
+   * - a15ab9a
+     - ``coati_lane_feeder``: ``lane_enable``, ``packet_enabled``,
+       ``sequence_number``, the marker handshake and ``quiet`` have a clock
+       gate of their own. It opens only in a cycle in which the feeder's own
+       gate is open and one of these registers can change, so no register
+       changes in a cycle in which it did not change before.
+     - The feeder's one gate ran in every cycle that its lane streamed and
+       clocked these 16 registers, which change a few times a packet. The
+       estimated saving is 0.30 mW on random payload and at full load
+       (Engine top power by unit, What random payload clocks or toggles
+       without need). The checks are those of the first change above.
+   * - a15ab9a
+     - ``coati_lane_feeder``: ``count``, ``write_index`` and ``read_index``
+       have a clock gate of their own, enabled when a beat arrives, when the
+       head beat's last byte leaves or in reset.
+     - The slot pointers change in about a quarter of the cycles of a
+       streaming lane. The estimated saving is 0.10 mW on random payload and
+       at full load (Engine top power by unit, What random payload clocks or
+       toggles without need). The checks are those of the first change
+       above.
+   * - a15ab9a
+     - ``coati_ingress``: the skid pair's ``spare`` entry has a clock gate of
+       its own, enabled by ``move & ~advance``, which is exactly when it is
+       written. No port signal enters the enable.
+     - The 85 ``spare`` registers sat on the ingress's one gate, which runs
+       in every cycle of traffic, and are written only when a beat arrives
+       behind a waiting head. The estimated saving is 0.21 mW on random
+       payload and at full load (Engine top power by unit, What random
+       payload clocks or toggles without need). The checks are those of the
+       first change above.
+   * - a15ab9a
+     - ``coati_sme``: each column's feeders take the beat bus through an AND
+       with the OR of the column's two ``beat_valid`` bits (``beat_valid_east``
+       in the eastern columns), so the bus is held at zero at a column that
+       takes no beat. A slot captures only when its own lane's
+       ``beat_valid`` is set, so every captured value is unchanged.
+     - The 80-bit beat bus fans out to 32 slot registers at the western
+       feeders and, through the bus slice, to the eastern ones, and on random
+       payload its bits toggle half the time. The estimated saving is 0.3 mW
+       on random payload and 0.08 mW at full load (Engine top power by unit,
+       What random payload clocks or toggles without need). With the three
+       changes above, the synthesized top has 117 clock gates against 100
+       and the same 8,403 flops. The checks are those of the first change
+       above.
+   * - a15ab9a
+     - ``coati_lane_credit``: ``in_ready`` and ``in_idle`` are clocked from
+       ``clk``, and the credit's clock gate is removed. Both registers
+       already took their held values in every cycle that the gate was shut.
+     - The gate was enabled in every cycle that a byte was offered and
+       clocked two registers through three clock buffers, 0.13 mW. The
+       estimated saving is 0.11 mW on random payload and at full load, at a
+       cost of 0.02 mW in idle (Engine top power by unit, What random
+       payload clocks or toggles without need). The checks are those of
+       the first change above.
+
+One mutant of the top's draw survives these changes. It loses the reset of
+``in_idle`` in a lane's credit. The top holds ``partition_rst_n`` low for at
+least two edges, in the same cycles as the feeders' reset, and the lane is
+empty from the first of them, so ``in_idle`` is high again before the reset
+ends and no input reaches the change.
+
+Another mutant lets one stage of one lane's gathering pipeline take a byte
+after its walk's packet has ended. It shows only when a pattern of seven to
+nine bytes is cut before the byte that this stage gathers, and the next
+packet of the same lane follows at once. No top case had such a cut in
+every lane, and the mutant survived the top's runs on these changes. The
+top's isolated case now cuts a 7-, an 8- and a 9-byte pattern before its
+last byte in every lane, with that byte starting the next packet inside
+the same beat, and the isolated run catches the mutant.

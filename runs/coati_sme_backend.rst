@@ -408,3 +408,34 @@ however small. The last repair (``flow/lib/eco_route.tcl``) therefore runs
 in the routing step's session, removes no buffer, and changes nothing, so
 that the routing stands, unless the extracted timing, the clock pins' slew
 or the electrical checks show a miss.
+
+Flat timing in shift mode: scan_en to the partitions' clock gates
+-----------------------------------------------------------------
+
+The flat timing check's worst shift-mode setup path on the build of commit
+1c90472, -258.4 ps at SS, runs from the ``scan_en`` port to the test enable
+of a clock gate in partition 3
+(``g_column[3].u_matcher/g_lane[0].u_lane.g_level[5].u_stage.u_gate.u_icg/SE``),
+read from ``build/checks/flat_timing/flat_scan_shift_SS.rpt``:
+
+* The path exists only in the check. OpenSTA passes no rising edge through
+  a clock gate whose SE is held at 1, so ``scripts/flat_timing.tcl`` holds
+  ``scan_en`` at 1 on the flops' SE pins and leaves the gates' SE pins free.
+  The port's path to the gates is then timed from the shift mode's
+  5,000 ps external input delay at the 10 ns shift period, although in
+  shift mode the port holds its value.
+* It starts at 5,535.7 ps, passes three hold buffers and the port buffer,
+  and then a chain of 35 BUFx24 buffers that the flow's slew and fanout
+  repair drew on the top's ``scan_en`` net, each driving 45 to 63 scan
+  enables, 68 to 150 ps each: the chain takes 3.7 ns and reaches the
+  partitions in order, partition 3 last (9,227 ps). The partition's own
+  chain of the same kind takes another 1 ns to the gate (10,300.5 ps).
+* Partitions 0, 1 and 2 meet the same path by 2,786.9, 1,431.3 and
+  593.7 ps, in the order of the chain.
+
+Sign-off's shift mode holds ``scan_en`` by case analysis and does not time
+the port's own path. What the path stands for is the change of
+``scan_en`` between capture and shift, which a tester makes with cycles to
+spare. The chain is still a poor way to reach 8,300 scan enables: a tree
+would reach the last partition in well under a nanosecond. Nothing was
+changed for it in this build.

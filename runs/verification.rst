@@ -231,3 +231,44 @@ control draw is set aside by the check's own rule, not proved. Coverage still
 misses the default items of the reset bridge's two state machines, which
 only an unused state code reaches, and one else arm in ``coati_lane_input.sv``
 (line 124).
+
+After the power changes
+-----------------------
+
+Commit a15ab9a changes the lane input, lane, lane credit, lane feeder,
+ingress and top RTL to cut what random payload clocks and toggles (the
+design plan, section RTL freeze), and extends ``sme:test=isolated`` with a
+7-, an 8- and a 9-byte pattern in every lane, each cut before its last byte,
+which starts the lane's next packet in the same beat. The figures come from
+``signoff run --only lock,design,bench,mutants,coverage`` at each level, on
+that RTL in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Bench runs passed
+     - 11 of 11
+     - 12 of 12 (8.00 bytes per cycle)
+   * - Mutants caught, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 19 of 20
+   * - Lines covered
+     - 100%
+     - 99.40%
+   * - Branches covered
+     - 100%
+     - 99.16%
+
+Before the new case, the top's control draw left a second survivor, which
+lets one stage of one lane's gathering pipeline take a byte after its walk's
+packet has ended. Benches built with that change at stage 0, 1 or 2 of every
+lane each fail the extended ``isolated`` run with one unexpected record per
+lane; on the earlier case all three passed. The one survivor left loses the
+reset of ``in_idle`` in a lane's credit, and no input reaches it, for the
+reason given below the RTL freeze table of the design plan.
