@@ -184,3 +184,108 @@ Second review
      - A gathered walk whose packet has ended is complete and moves to the
        hand-off queue even while its lane holds.
      - ``matcher:test=packet_ends``
+
+Review of the first whole sign-off
+----------------------------------
+
+These findings come from the top's first whole sign-off run and the project's
+own checks on the final layout of commit 1c90472
+(``runs/coati_sme_signoff.rst``). A finding whose run is still to come
+stays in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S-1
+     - The top's flops are clocked over 166 ps at SS, with 2,545 to 4,159
+       hold buffers, SRAM clock buffers up to 190 um from their SRAMs and
+       partition pins 35 ps late and 62 ps early.
+     - Serious
+     - The tree is designed (the design plan, section Clock trees): gates
+       split and placed at their registers, partition, SRAM and ungated
+       register pins on branches built to their wanted arrivals.
+     - ``make clock-spread`` (``runs/coati_sme_clock_tree.rst``); the build
+       on commit 03927a1 to global routing (``runs/coati_sme_backend.rst``):
+       partition pins within 9 ps, the spread 132.5 ps and 2,758 hold
+       buffers, both still open
+   * - S-2
+     - The level 6 SRAM's address misses setup by 68.8 ps through 12 hold
+       buffers, since its clock pin is late with 289 ps of slew.
+     - Serious
+     - Each SRAM pin hangs on a repeated branch 40 ps before the registers'
+       mean.
+     - The tree step's report in the build on commit 03927a1 (39 to 51 ps
+       early); sign-off's slack check, not yet run on it
+   * - S-3
+     - ``scan_in[8]`` to chain 8's first flop misses hold by 21.7 ps.
+     - Minor
+     - Not yet changed; the last repair on the routed top repairs hold
+       misses on extracted wires.
+     - Sign-off's slack check, not yet run
+   * - S-4
+     - The ingress registers sit on a gated branch 70 ps before the mean,
+       so port skew is 70.4 ps against 50.
+     - Serious
+     - The port is captured on the ungated clock (commit 03927a1), and the
+       tree step hangs ungated groups within 20 ps of the mean.
+     - The tree step's report (525 to 546 ps against 535.6 ps); sign-off's
+       clocks check, not yet run
+   * - S-5
+     - ``test_mode`` is unbuffered, since the constraints hold it constant.
+     - Serious
+     - The tree step frees it for the global-route repair, with no timing.
+     - Global routing of the build on commit 03927a1 (a BUFx16f at the
+       port); sign-off's electrical check, not yet run
+   * - S-6
+     - Flat timing misses across partition 2's edge, and a shift-mode path
+       from ``scan_en`` misses by 258.4 ps.
+     - Serious
+     - Partition pins are built to their wanted arrival. The shift-mode path
+       is explained (``runs/coati_sme_backend.rst``, Flat timing in shift
+       mode) and left unchanged.
+     - ``make flat-timing``, not yet run on a new layout
+   * - S-7
+     - The last repair on the routed top is not part of the make flow.
+     - Serious
+     - It runs in the detailed-routing step's session and changes nothing
+       unless something misses (``flow/lib/eco_route.tcl``).
+     - ``make coati_sme-route`` (``runs/coati_sme_backend.rst``, Where
+       detailed routing spends its time)
+   * - S-8
+     - The top's drop is 4.44% against 2.0%, at the partition nodes.
+     - Serious
+     - The analysis draws each partition at one node tied to its pins; the
+       grid was resized from the drop map.
+     - ``runs/coati_sme_ir.rst`` (7.6 mV estimated at 35.9 mW a
+       partition), ``make ir-map-sme`` with the partition's own currents;
+       sign-off's ir check, not yet run
+   * - S-9
+     - Random payload draws 51.3% of full load's standard-cell power
+       against 40%.
+     - Serious
+     - Power broken down by unit; changes A to H and J (commit a15ab9a).
+     - ``make power-by-unit`` (``runs/coati_sme_power.rst``), and the
+       synthesized netlists' 36.3%; ``make power-ratios`` on a final
+       netlist, not yet run
+   * - S-10
+     - One reset flop drives all four partitions across the band.
+     - Minor
+     - One kept register per region and partition (commit 03927a1).
+     - Synthesis of the top, which keeps all eleven by name
+   * - S-11
+     - One mutant survives at the top, and one coverage path is not reached.
+     - Minor
+     - Bench cases for both (commit 7d0ab0c), and one for the gathering
+       mutant of the later draw (commit a15ab9a).
+     - ``signoff run --only mutants,coverage`` (``runs/verification.rst``)
+   * - S-12
+     - The top's scan script repeats six procedures of the partition's.
+     - Minor
+     - Seven shared procedures in ``flow/lib/scan.tcl``.
+     - Both levels' stitched databases byte-identical to the earlier ones

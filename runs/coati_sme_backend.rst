@@ -439,3 +439,48 @@ the port's own path. What the path stands for is the change of
 spare. The chain is still a poor way to reach 8,300 scan enables: a tree
 would reach the last partition in well under a nanosecond. Nothing was
 changed for it in this build.
+
+Build on commit 03927a1 with the designed tree
+----------------------------------------------
+
+The top was built again from synthesis on the RTL of commit 03927a1 (the
+ingress's capture register and the separate reset registers), with the
+resized grid and the tree step of the design plan, section Clock trees
+(``make coati_sme-bumps coati_sme-scan coati_sme-global-route``, 8 threads):
+
+* Synthesis: 29,151 cells, 8,403 flops, 100 clock gates. Placement:
+  86,479 um2 of cells, 54% of the core. Chain 8 holds 8,303 flops.
+* Tree step, at SS on estimated wires: 100 gates became 241, each at its
+  registers' middle. The registers' mean arrival is 535.6 ps. The four
+  partition pins landed within 9.0 ps of the wanted 338.2 ps, and the five
+  SRAM pins 39 to 51 ps before the mean. Seventeen groups of ungated
+  registers were hung on branches of their own, from 477 to 592 ps into
+  525 to 546 ps. Repair added 2,443 hold buffers, and the step ended at
+  setup +2.9 ps and hold +10.0 ps.
+* Global routing: no overflow (4.88% of the resource used); repair
+  buffered ``test_mode`` at its port (one BUFx16f) and added 315 hold
+  buffers; setup +1.2 ps, hold +9.8 ps, 86,750 um2.
+
+``scripts/clock_spread.py`` on the global-route database (estimated wires):
+
+.. code-block:: text
+
+   8303 top flops from 476.1 to 608.6 ps, spread 132.5 ps, mean 542.1 ps
+   kind       count  min    mean   max    offset  max slew
+   flop       8303   476.1  542.1  608.6  +0.0    64.8
+   gate       238    366.0  449.2  525.1  -92.9   69.5
+   sram       5      491.5  497.5  502.9  -44.6   196.0
+   partition  4      329.2  334.6  339.9  -207.4  65.6
+   Hold buffers (hold<N>) by the endpoint classes behind them: 2758 in all
+
+The branches, the partition pins and the ungated groups landed where they
+were built to, and no register clock pin is over 64.8 ps of slew. The
+spread did not fall to the 50 ps aimed at, nor the hold buffers by an order
+of magnitude: the gates' own clock pins are spread over 159 ps, since the
+tree builder balances the gates with delay buffers above them, coarsely,
+and the registers follow them. On the earlier placement the same step left
+the gated flops within 56.9 ps; on this one, from the earliest to the latest
+gated branch, about 100 ps. Every SRAM pin's branch has a slew of up to
+196 ps at its pin, on the last small buffer's wire. The next step is to
+give the gates that land outside a window branches of their own, as the
+partition pins have, rather than the builder's delay buffers.
