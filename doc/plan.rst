@@ -322,6 +322,11 @@ and the balance between them was coarse.
   along the longer side of the registers' bounding box. Every gate, copy or
   not, then moves to the middle of its registers. The gated branches are
   then short and alike, and the builder balances the gates' inputs.
+* After the tree is built, the gated branches are balanced afresh. A gate
+  whose registers' mean lies more than 15 ps before the mean of all
+  registers gets small buffers at its clock pin, about 18 ps each, and one
+  whose registers are later loses such a buffer or moves one level up the
+  tree, in up to four rounds against the mean taken before the first.
 * The partitions' and SRAMs' clock pins are taken off the clock net too.
   With the partitions on it, the builder delays the whole register tree to
   balance their own insertion delay, which the timing views state (about
@@ -333,7 +338,7 @@ and the balance between them was coarse.
   50 ps hold time. A branch starts at a buffer of the ungated tree, or on
   the trunk from the port, chooses the one that needs the fewest buffers of
   its own, and runs repeaters every 100 um to the pin. Buffers beside the pin
-  then make up the rest, and the last is sized to land nearest the wanted
+  then make up the rest, and the last, a BUFx4 to BUFx12, is sized to land nearest the wanted
   arrival. The step measures every branch and stops the flow if a partition
   pin is more than 25 ps or an SRAM pin more than 20 ps off.
 

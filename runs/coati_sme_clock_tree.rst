@@ -494,3 +494,47 @@ scan inputs alone, on paths between branches whose clocks part near the root
 and carry the constraints' 5% derates over some 300 ps each. Global routing
 of the kept trial added 640 hold buffers and ended with setup +0.5 ps, hold
 +10.0 ps and no overflow (4.7% of the routing resource used).
+
+Balancing the gated branches after the tree
+-------------------------------------------
+
+On the placement of the build on commit 03927a1 (its ``3_scan.odb``, in a
+scratch folder on 2 threads), the tree step was tried with the gate balance
+of the design plan, section Clock trees, and measured with
+``scripts/clock_spread.py`` on the step's database:
+
+.. code-block:: text
+
+   coati: gate balance, round 1: gated branches within 82.5 ps of 535.6 ps, 75 early and 60 late moved
+   coati: gate balance, round 2: gated branches within 73.2 ps of 535.6 ps, 13 early and 77 late moved
+   coati: gate balance, round 3: gated branches within 47.7 ps of 535.6 ps, 8 early and 47 late moved
+   coati: gate balance, round 4: gated branches within 47.5 ps of 535.6 ps, 26 early and 27 late moved
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tree stage, same placement
+     - Without the balance (the build)
+     - With the balance (trial)
+   * - Top flops
+     - 476.1 to 602.8 ps, mean 539.2 ps
+     - 504.4 to 629.3 ps, mean 571.3 ps
+   * - Spread, all flops
+     - 126.6 ps
+     - 124.9 ps
+   * - Spread without the extreme branch at each end
+     - 107.8 ps
+     - 102.7 ps
+   * - Spread without two at each end
+     - 107.6 ps
+     - 65.5 ps
+   * - Hold buffers at the tree step
+     - 2,443
+     - 1,889
+
+The balance closes in on the mean for most branches. A branch that moves a
+whole tree level, 30 to 40 ps, overshoots the 15 ps window and swings back
+the next round, so two branches still set the ends after four rounds, and
+the registers' mean moved 32 ps later. The hold buffers fell by 23%. It is
+kept for the next build; a finer step for late branches than a whole tree
+level is the next change.

@@ -26,6 +26,9 @@ export COATI_GATE_SINKS = 48
 # ungated registers are clocked at least this close, in ps, to their
 # clock's mean at the slow corner
 export COATI_UNGATED_WINDOW = 20
+# each gate's registers are clocked at least this close, in ps, to the
+# mean of all registers at the slow corner
+export COATI_GATE_WINDOW = 15
 # SRAM clock pins lead the registers' mean by this much, in ps, for the
 # SRAMs' 50 ps hold time; partition and SRAM pins land within their
 # tolerances of the wanted arrivals

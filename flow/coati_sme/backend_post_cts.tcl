@@ -153,7 +153,7 @@ proc build_branch {iterm driver wanted prefix} {
     return $buffers
   }
   set choice ""
-  foreach name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+  foreach name {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
     $last swapMaster [[ord::get_db] findMaster $name]
     set error [expr {abs([pin_arrival $pin] - $wanted)}]
     if {$choice eq "" || $error < [lindex $choice 0]} {
@@ -240,6 +240,108 @@ proc hang_clock_pin {inst_name pin_name wanted drivers tolerance} {
   return $error
 }
 
+# the mean latest arrival of a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Registers behind each core_clk clock gate, as a dict of gate name to
+# clock pins
+proc gated_register_pins {} {
+  set groups [dict create]
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend groups [$inst getName] $pin
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $groups
+}
+
+# Balance the gated branches. The tree builder balances the gates with
+# delay buffers above them, coarsely, and their registers' means spread over
+# about 100 ps. A gate whose registers are more than the window before the
+# mean of all registers gets small buffers at its clock pin, beside it, as
+# many as the time it lacks calls for at about 18 ps each, all such gates at
+# once. A gate whose registers are later than the window loses such a
+# buffer if it has one, or moves one level up the tree, onto the net that
+# feeds its buffer. The mean is taken once, before the first round, so
+# that the rounds close in on one arrival; four rounds at most, each
+# measured afresh.
+set gate_window [setting COATI_GATE_WINDOW]
+set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set groups [gated_register_pins]
+estimate_parasitics -placement
+set all_mean [mean_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set early 0
+  set late 0
+  set worst 0.0
+  dict for {gate pins} $groups {
+    set error [expr {[mean_arrival $pins] - $all_mean}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= $gate_window} {
+      continue
+    }
+    set clock [[[block] findInst $gate] findITerm CLK]
+    set location [[$clock getInst] getLocation]
+    set prefix [string map {. _ [ _ ] _ \\ {}} $gate]_delay
+    if {$error < 0} {
+      set count [expr {max(1, int(round(-$error / 18.0)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        branch_buffer [$clock getNet] $clock $small ${prefix}_${round}_$index $location
+      }
+      incr early
+    } else {
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set feed [[[$driver getInst] findITerm A] getNet]
+      if {[string match *_delay_* [[$driver getInst] getName]]} {
+        remove_branch $clock [list [$driver getInst]] $feed
+      } elseif {[llength [$feed getBTerms]]} {
+        continue
+      } else {
+        $clock disconnect
+        $clock connect $feed
+      }
+      incr late
+    }
+  }
+  say [format "gate balance, round %d: gated branches within %.1f ps of %.1f ps, %d early and %d late moved" \
+    $round $worst $all_mean $early $late]
+  if {!$early && !$late} {
+    break
+  }
+}
+
+# the registers' mean and the wanted arrivals once the gates are balanced
+estimate_parasitics -placement
+set mean [mean_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
+set partition_target [expr {$mean - $inside}]
+set sram_target [expr {$mean - [setting COATI_SRAM_CLOCK_LEAD]}]
+say [format "registers' mean arrival %.1f ps after the gate balance: partition pins wanted at %.1f ps, SRAM pins at %.1f ps" \
+  $mean $partition_target $sram_target]
+
 # partitions, then SRAMs
 set worst 0.0
 foreach entry $::coati_partition_clocks {
@@ -271,13 +373,6 @@ set window [setting COATI_UNGATED_WINDOW]
 set of_clock [dict create]
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   dict set of_clock [get_full_name $pin] 1
-}
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
 }
 set master [[ord::get_db] findMaster [setting COATI_MACRO_CLOCK_BUFFER]]
 set count 0
