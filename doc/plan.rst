@@ -338,9 +338,10 @@ and the balance between them was coarse.
   50 ps hold time. A branch starts at a buffer of the ungated tree, or on
   the trunk from the port, chooses the one that needs the fewest buffers of
   its own, and runs repeaters every 100 um to the pin. Buffers beside the pin
-  then make up the rest, and the last, a BUFx4 to BUFx12, is sized to land nearest the wanted
-  arrival. The step measures every branch and stops the flow if a partition
-  pin is more than 25 ps or an SRAM pin more than 20 ps off.
+  then make up the rest, and the last, a BUFx4 to BUFx12, is sized to land
+  nearest the wanted arrival. The step measures every branch and stops the
+  flow if a partition pin is more than 25 ps or an SRAM pin more than 20 ps
+  off.
 
 The ingress's capture register, its ``s_axis_tready`` register, the reset
 registers and the synchronizers are the only registers on the ungated
