@@ -484,3 +484,29 @@ gated branch, about 100 ps. Every SRAM pin's branch has a slew of up to
 196 ps at its pin, on the last small buffer's wire. The next step is to
 give the gates that land outside a window branches of their own, as the
 partition pins have, rather than the builder's delay buffers.
+
+The route of this build (stopped)
+---------------------------------
+
+The top's detailed routing of the build on commit 03927a1 started on 14
+threads (``make coati_sme-route``) while a scratch tree trial and a
+continuous-integration run shared the machine. Its first pass took 43 min
+5 s (7 h 19 min of CPU), against 48 min 10 s on 8 threads in the previous
+build, and left 13,491 markers, which the router's log lists by layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    164      0     90      0     21      0      1      0
+   EOL                  0      0    569      0    107      0     64      0      7      0      1      0      0
+   Metal Spacing       11      0    307      0    643      0    320      0     57      0     16      0      0
+   Recheck             21      0   2782      0   1815      0    447      0     65      0     20      0      1
+   Short                0      1   1190     68    288      0    189      7     24      7     45      2      0
+   eolKeepOut           0      0   3501      0    360      0    256      0     21      0      3      0      0
+
+M2 holds 8,349 of the markers (62%) and M3 3,213, while M2 carries 26% of
+the wire; the global router's adjustment is the platform's 0.25 on every
+layer. Fewer tracks for the global router on M2 is the change these figures
+point to for the next route. The stop at the end of this session ends the
+route during its second pass, so this build has no routed, final or
+signed-off figures.
