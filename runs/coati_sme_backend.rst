@@ -510,3 +510,12 @@ layer. Fewer tracks for the global router on M2 is the change these figures
 point to for the next route. The stop at the end of this session ends the
 route during its second pass, so this build has no routed, final or
 signed-off figures.
+
+``runs/runs.csv`` holds a row for each of this session's tree and routing
+runs, the trials and the stopped ones too: the trials on the previous
+placement (``coati_sme_cts_trial_1``, ``_2``, ``coati_sme_grt_trial_1``),
+the build on commit 03927a1 before and after the ungated groups' branches
+(``coati_sme_cts_1``, ``coati_sme_grt_1``, ``coati_sme_cts_2``,
+``coati_sme_grt_2``), the gate-balance trial (``coati_sme_cts_trial_3``,
+whose slack was not read), and the stopped route, with the first pass's
+markers in its ``drc`` column (``coati_sme_route_stopped_1``).

@@ -15,3 +15,13 @@ coati_sme_place_1,coati_sme,3_place,0.0015,0.0,0.0109,,,160877,139c27f+
 coati_matcher_route_3,coati_matcher,5_2_route,,,,,0,,6bab88f
 coati_matcher_signoff_2,coati_matcher,signoff,0.0771,0.0,0.0044,,0,9495,d0d1a56
 coati_matcher_signoff_3,coati_matcher,signoff,0.0771,0.0,0.0044,,0,9495,d0d1a56+
+coati_matcher_signoff_5,coati_matcher,signoff,0.0818,,0.0097,,0,18665,b9a0618
+coati_sme_cts_trial_1,coati_sme,4_cts,0.0014,,0.0100,,,,9c2903e
+coati_sme_grt_trial_1,coati_sme,5_1_grt,0.0005,0.0,0.0100,0,,86652,9c2903e
+coati_sme_cts_trial_2,coati_sme,4_cts,0.0006,,0.0100,,,,9c2903e+
+coati_sme_cts_1,coati_sme,4_cts,0.0017,,0.0100,,,,03927a1+
+coati_sme_grt_1,coati_sme,5_1_grt,0.0001,0.0,0.0100,0,,86706,03927a1+
+coati_sme_cts_2,coati_sme,4_cts,0.0029,,0.0100,,,,2a1dc72
+coati_sme_grt_2,coati_sme,5_1_grt,0.0012,0.0,0.0098,0,,86750,2a1dc72
+coati_sme_route_stopped_1,coati_sme,5_2_route,,,,,13491,,2a1dc72
+coati_sme_cts_trial_3,coati_sme,4_cts,,,,,,,97baa65
