@@ -517,5 +517,5 @@ placement (``coati_sme_cts_trial_1``, ``_2``, ``coati_sme_grt_trial_1``),
 the build on commit 03927a1 before and after the ungated groups' branches
 (``coati_sme_cts_1``, ``coati_sme_grt_1``, ``coati_sme_cts_2``,
 ``coati_sme_grt_2``), the gate-balance trial (``coati_sme_cts_trial_3``,
-whose slack was not read), and the stopped route, with the first pass's
+whose slack was not read, and ``coati_sme_grt_trial_3``), and the stopped route, with the first pass's
 markers in its ``drc`` column (``coati_sme_route_stopped_1``).

@@ -535,6 +535,9 @@ of the design plan, section Clock trees, and measured with
 The balance closes in on the mean for most branches. A branch that moves a
 whole tree level, 30 to 40 ps, overshoots the 15 ps window and swings back
 the next round, so two branches still set the ends after four rounds, and
-the registers' mean moved 32 ps later. The hold buffers fell by 23%. It is
-kept for the next build; a finer step for late branches than a whole tree
-level is the next change.
+the registers' mean moved 32 ps later. The hold buffers fell by 23% at the
+tree step. Global routing of the trial (8 threads) added 381 more, 2,270 in
+all against the build's 2,758, and ended with no overflow (4.90% of the
+resource), setup +2.9 ps, hold +10.0 ps and 86,748 um2. It is kept for the
+next build; a finer step for late branches than a whole tree level is the
+next change.
