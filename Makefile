@@ -2,6 +2,9 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# extra flags of the whole sign-off runs of make signoff, such as --record
+# (figures into runs/signoff.csv) or --release (the release bars)
+SIGNOFF_FLAGS ?=
 BUILD := build
 
 .PHONY: all ci

@@ -120,6 +120,6 @@ coati_matcher-routed-picture: coati_matcher-final
 # the whole sign-off run of the partition, then the project's own checks
 .PHONY: coati_matcher-signoff coati_matcher-backend
 coati_matcher-signoff: coati_matcher-final
-	$(SIGNOFF) run signoff/coati_matcher.toml -j 6 --out $(BACKEND)/signoff_matcher
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/coati_matcher.toml -j 6 --out $(BACKEND)/signoff_matcher
 
 coati_matcher-backend: coati_matcher-routed-views coati_matcher-signoff coati_matcher-scan-shift coati_matcher-four-state

@@ -88,7 +88,7 @@ coati_sme-final: coati_sme-route
 # the whole sign-off run of the top
 .PHONY: coati_sme-signoff
 coati_sme-signoff: coati_sme-final
-	$(SIGNOFF) run signoff/coati_sme.toml -j $(TOP_SIGNOFF_CORES) --out $(BACKEND)/signoff_sme
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/coati_sme.toml -j $(TOP_SIGNOFF_CORES) --out $(BACKEND)/signoff_sme
 
 # Bump feed points, written from the top's floorplan into signoff/ and
 # committed; the check holds them to one 50 um checkerboard on the mesh.

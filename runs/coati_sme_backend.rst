@@ -664,3 +664,67 @@ The electrical and ir rows are gone from ``signoff/pending``, since
 nothing fails under them on this layout. ``runs/coati_sme_routed_trial7.png``
 is this layout, drawn by ``scripts/layout_picture.py`` from its
 ``6_final.def`` with the LEFs of ``make coati_sme-routed-picture``.
+
+Threshold-voltage swaps for setup on trial 7's routed top
+---------------------------------------------------------
+
+The clock arrivals at SS on trial 7's routed top, timed in OpenSTA with
+sign-off's SS parasitics and ``constraints/coati_sme/func.sdc``, show where
+the pattern table's setup miss comes from:
+
+.. code-block:: text
+
+   clock pins (SS, routed)            arrival ps   tree step's wish (estimated wires)
+   8,303 top registers                mean 435.9   mean 483.7
+                                      406.6 to 487.4 (spread 80.8)
+   pattern table SRAM                 348.0        443.7 (mean - 40)
+   deep level SRAMs 0 to 3            382.7 to 399.9
+   partition pins 0 to 3              216.3, 190.9, 192.9, 212.0   259.8 (mean - 223.9)
+
+On routed wires the registers' mean is 48 ps earlier than the tree step's
+estimate, the pattern table's repeated branch (three delay buffers and
+four BUFx12 repeaters) 96 ps earlier, so that SRAM is clocked 88 ps ahead
+of the mean where 40 was planned. The deep levels' SRAMs land 36 to 53 ps
+ahead, as planned, and the partition pins 0 to 21 ps ahead of the mean
+less the partition's tree.
+
+The top's final stage now runs ``flow/lib/vt_eco.tcl`` (commit ad2ac25)
+in place of the hold swaps alone. Its setup pass at SS swaps the largest
+delay on the worst path to a faster flavour of the same footprint, one cell
+a round, until every path reaches the setup target (10 ps in the make
+flow); its hold pass at FF then slows cells that no path under the setup
+margin of 20 ps uses. On trial 7's ``5_route.odb``, with a target of
+5 ps (``/var/cache`` trial folder, not the make flow):
+
+.. code-block:: text
+
+   coati: setup pass at SS: setup -19.8 ps, hold 3.8 ps
+   coati: setup -19.8 ps, u_report_merge.head_mask[0][1]$_DFFE_PP_/QN to u_report_merge.u_pattern_table.u_ram/addr_in[4]
+   coati: _43632_: AO221x2_ASAP7_75t_R to AO221x2_ASAP7_75t_L
+   ...
+   coati: 8 cells to swap: setup 6.4 ps, hold 3.8 ps at SS with them; 51 cells protected from the hold swaps
+   coati: hold pass at FF: setup 248.8 ps, hold -11.5 ps
+   coati: scan_in_buffer_8: BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R
+   coati: u_ingress.spare[62]$_DFF_P_/SI: no cell left to swap on its worst path
+   coati: 2 cells to swap: setup 248.8 ps, hold -8.2 ps at FF with them
+   coati: 10 swaps made in 5_route_eco.odb
+   coati: after the swaps at SS: setup 6.4 ps (the setup pass reached 6.4), hold 15.1 ps
+
+The setup pass read the same -19.8 ps as sign-off. Six of the eight swaps
+are AO221x2 cells of the address paths from RVT to LVT. The hold pass ran
+out of cells on ``scan_in[8]``'s path (the port, one hold buffer already at
+RVT and the port buffer): the path needs delay, not slower cells. Its
+capturing flop's gate branch is clocked 45 ps after the register at the
+mean that the port budget counts from, and the repair after global routing
+had left it +9.6 ps on estimated wires. The pre-global-route hook now
+lowers the chain inputs' minimum input delay by 25 ps in that session only
+(commit ad2ac25), so that the repair gives those paths that margin. On
+trial 7's tree database the change moved that path from -13.1 to -39.0 ps
+on placement estimates, as meant; its effect on a routed layout waits for
+the next build.
+
+The check pass stops the stage if hold misses at SS or setup falls under
+the lower of the setup margin and what the setup pass reached, less 1 ps.
+It failed, as it should, with the setup pass's result replaced by 50 ps and
+a margin of 100 ps: ``after the swaps, setup 6.4 ps (at least 49.0: the
+setup pass reached 50.0, margin 100.0)``.
