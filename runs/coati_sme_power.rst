@@ -690,3 +690,54 @@ clock tree, so the engine's ratio on its final netlists is expected above
 it. The top's tree runs about ten buffers from the port to each gate, all
 ungated; a shallower tree above the gates cuts that power and the hold
 pessimism of the long unshared branches together.
+
+The current RTL on a routed top (trial 7)
+-----------------------------------------
+
+``scripts/power_ratios.py`` and ``scripts/power_by_unit.py`` ran on trial
+7's final netlist of the top (RTL of commit a15ab9a with the ingress
+capture of commit 03927a1, tree of commit 45fee53, no threshold-voltage
+swaps) with sign-off's typical-corner SPEF of that layout, and the
+partition's final netlist and hand-off SPEF of the fresh build on commit
+c93ace8. This is the first measurement of the RTL changes A to H and J on
+a netlist with its clock trees and wires (``/var/cache`` trial folder, not
+the make flow):
+
+.. code-block:: text
+
+   run      test                    window ns    seq mW   comb mW  clock mW  cells mW  SRAM mW*
+   full     workload                1286-2566     6.789     4.255     9.820    20.864    73.007
+   random   random_payload          1286-2566     2.077     1.811     5.464     9.352     8.142
+   idle     idle                    1526-4726     0.249     0.090     4.384     4.724     0.000
+   idle / full load: 22.6% (limit 15%) FAIL
+   random / full load: 44.8% (limit 40%) FAIL
+
+(The seq column there includes the registers' clock pins; the unit table
+below splits them off.) Random payload fell from 51.3% to 44.8%, and idle
+rose from 14.3% to 22.6%. In idle the clock buffers draw 4.19 of the
+4.72 mW, all on branches that no clock gate stops:
+
+.. code-block:: text
+
+   idle, clock buffers by unit (mW)          clk buf   what they are
+   top clock distribution                     0.955    trunk, delay buffers and repeaters above the gates
+   partition clock distribution (4 copies)    0.602    each partition's tree above its gates
+   partition root stage and levels 1 to 5     0.690    the SRAM clock branches, 0.115 each (4 copies)
+   ingress                                    0.325    the capture register's free-running branch
+   partition lane credit (4 copies)           0.220
+   resets                                     0.218    the per-partition reset registers' branches
+   lane feeders                               0.207
+   partition hand-off queue (4 copies)        0.170
+   egress FIFO                                0.124
+   deep report queue, report merge            0.197
+   partition report FIFO (4 copies)           0.094
+   total, every unit                          4.191
+
+Full load is 20.86 mW, so idle needs 1.6 mW less to reach 15% and random
+payload 1.0 mW less to reach 40%. The designed top tree (repeated
+branches to each SRAM and partition, ungated groups brought to the mean
+with buffers, 142 clock gate copies) and the per-partition reset
+registers add clock power that runs in every cycle; the SRAMs' clock
+branches in the partitions (item I above) and the top tree's trunk are
+the largest parts. Each needs a change of the RTL or the tree and a
+rebuild of both levels, and none was made in this pass.
