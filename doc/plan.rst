@@ -271,10 +271,25 @@ merge and register slices are gated when they hold nothing. Registers that
 change far less often than their stage takes a byte have gates of their
 own: the lane's broadcast byte, which is loaded only for a walk that will
 compare it, its report offset and sequence tags, the feeder's slot pointers
-and packet state, and the ingress's spare entry. The test enable of every
-gate is ``scan_en``. In idle only the clock tree down to the gates,
-the ingress's 87 capture and ready flops, the lanes' 16 credit flops, the
-reset registers, the synchronizers and a few handshake registers toggle.
+and packet state, and the ingress's spare entry. Each SRAM has a gate of its own, enabled by
+its access (a read or a configuration write), so that its clock pin and the
+wire to it toggle only in a cycle with an access.
+
+A partition's whole tree sits behind one more gate at its clock port
+(``u_partition_gate``). It is enabled while a lane is offered a byte or
+holds anything (an input, broadcast, level, gathering, report or hand-off
+entry), until each lane's ``in_ready`` and ``in_idle`` registers have
+settled, while the hand-off queue holds a walk, during a configuration write
+or fence, and in reset. Every gate below it is enabled only inside these
+terms, and ``in_ready`` and ``in_idle`` keep their values while it is
+closed, so no register or SRAM misses an edge that it would take from
+``core_clk``. ``scripts/check_clock_enables.py`` proves both on the
+partition's RTL for every register value, not only reachable ones.
+
+The test enable of every gate is ``scan_en``. In idle only the top's clock
+tree down to its gates and the partitions' gates, the ingress's 87 capture
+and ready flops, the reset registers, the synchronizers and a few handshake
+registers toggle.
 
 Scan
 ----
@@ -308,15 +323,18 @@ Clock trees
 -----------
 
 Both levels build their trees with the flow's tree builder on M5 wire
-estimates, with the SRAMs' clock pins taken off the clock net first. Left on
+estimates, with the SRAMs' clocks taken off the clock net first. Left on
 it, they would get a tree of their own, balanced apart from the registers.
-In the partition, each SRAM clock pin then gets a buffer beside it, fed
-from the net one level above the nearest clock gate's leaf, so that the SRAM
-is clocked about when the clock gates are, ahead of the registers behind
-them, which gives its 50 ps hold time room without many hold buffers.
-Each lane's ``in_ready`` and ``in_idle`` are the partition's only registers
-on the ungated clock, and the tree builder clocks them as plain sinks of the
-root.
+In the partition, each SRAM's own clock gate is taken off the tree, and
+after the tree is built it is moved beside the SRAM's clock pin and fed
+from the net one level above the nearest clock gate's leaf, so that the
+SRAM is clocked about when the clock gates are, ahead of the registers
+behind them, which gives its 50 ps hold time room without many hold
+buffers. The gate is sized up to ICGx2 there for the SRAM's 25 fF clock
+pin. The tree is built below the partition gate, which is placed beside the
+clock port. Each lane's ``in_ready`` and ``in_idle`` are the partition's
+only registers clocked straight from the partition gate, and the tree
+builder clocks them as plain sinks of the root.
 
 The top's tree is designed in three steps, since the tree builder alone
 spread the top's registers over 166 ps at the slow corner

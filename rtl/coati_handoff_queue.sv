@@ -21,7 +21,10 @@ module coati_handoff_queue
 
   // entries of each lane, output register included
   output logic [LANES_PER_PARTITION*LANE_COUNT_W-1:0]    lane_count,
-  output logic [LANES_PER_PARTITION-1:0]                 lane_leave
+  output logic [LANES_PER_PARTITION-1:0]                 lane_leave,
+
+  // a walk is written or held
+  output logic                                           active
 );
 
   // Each lane holds at most SHARE entries, so the queue never overflows and
@@ -55,10 +58,12 @@ module coati_handoff_queue
   assign leave = handoff_valid && handoff_ready;
   assign load = (!handoff_valid || handoff_ready) && (count != '0);
 
+  assign active = (|write) || handoff_valid || (count != '0);
+
   // pointers, counts and output valid
   coati_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      ((|write) || handoff_valid || (count != '0) || !rst_n),
+    .enable      (active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -17,6 +17,7 @@ module coati_lane
   input  logic                       in_last,
   output logic                       in_ready,
   output logic                       in_idle,
+  output logic                       active,
 
   // report port
   output logic                       report_valid,
@@ -104,6 +105,7 @@ module coati_lane
   // level 0, read with the byte that enters the broadcast register
   coati_root_stage u_root (
     .clk       (clk),
+    .scan_en   (scan_en),
     .read      (input_valid),
     .read_byte (input_byte),
     .compare   (compare),
@@ -212,5 +214,14 @@ module coati_lane
     .in_ready         (in_ready),
     .in_idle          (in_idle)
   );
+
+  // The partition's clock runs while a byte is offered, while the lane
+  // holds anything, and until ready and idle have settled. Every clock
+  // gate of the lane is enabled only inside these terms.
+  assign active = in_valid
+               || busy
+               || report_valid
+               || !in_idle
+               || !in_ready;
 
 endmodule

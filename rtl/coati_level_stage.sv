@@ -37,6 +37,7 @@ module coati_level_stage
 );
 
   logic              stage_clk;
+  logic              sram_clk;
   logic              valid;
   logic              first;
   logic              ended;
@@ -57,8 +58,16 @@ module coati_level_stage
   assign read_node = arrive_node | ({NODE_W{stay}} & node) | ({NODE_W{cfg_write}} & cfg_addr);
   assign read_enable = arrive || stay || cfg_write;
 
+  // clock the SRAM only for an access
+  coati_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   coati_sram_256x64 u_sram (
-    .clk    (clk),
+    .clk    (sram_clk),
     .enable (read_enable),
     .write  (cfg_write),
     .addr   (read_node),

@@ -42,6 +42,9 @@ module coati_matcher
   localparam int HANDOFF_SHARE = 8;
   localparam int HANDOFF_COUNT_W = $clog2(HANDOFF_SHARE + 1);
 
+  logic                                                partition_clk;
+  logic [LANES_PER_PARTITION-1:0]                      lane_active;
+  logic                                                handoff_active;
   logic                                                cfg_data_clk;
   logic                                                cfg_control_clk;
   logic [LOCAL_LEVELS:0]                               cfg_select;
@@ -54,6 +57,16 @@ module coati_matcher
   logic [LANES_PER_PARTITION*HANDOFF_COUNT_W-1:0]      handoff_count;
   logic [LANES_PER_PARTITION-1:0]                      handoff_leave;
 
+  // Stop the whole partition's tree while it holds nothing and nothing
+  // arrives. Every clock gate below is enabled only inside these terms, so
+  // no register or SRAM misses an edge that it would take from core_clk.
+  coati_clock_gate u_partition_gate (
+    .clk         (core_clk),
+    .enable      ((|lane_active) || handoff_active || cfg_valid || cfg_fence || (|cfg_write) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (partition_clk)
+  );
+
   // decode the table
   always_comb begin
     for (int table_index = 0; table_index <= LOCAL_LEVELS; table_index++) begin
@@ -65,7 +78,7 @@ module coati_matcher
   // leaves little of the cycle. The write lands one cycle after cfg_valid,
   // still inside the fence.
   coati_clock_gate u_cfg_data_gate (
-    .clk         (core_clk),
+    .clk         (partition_clk),
     .enable      (cfg_valid),
     .test_enable (scan_en),
     .gated_clk   (cfg_data_clk)
@@ -77,7 +90,7 @@ module coati_matcher
   end
 
   coati_clock_gate u_cfg_control_gate (
-    .clk         (core_clk),
+    .clk         (partition_clk),
     .enable      (cfg_valid || (|cfg_write) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (cfg_control_clk)
@@ -97,7 +110,7 @@ module coati_matcher
       .REPORT_DEPTH  (REPORT_DEPTH),
       .HANDOFF_SHARE (HANDOFF_SHARE)
     ) u_lane (
-      .clk           (core_clk),
+      .clk           (partition_clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .in_valid      (lane_in_valid[lane]),
@@ -105,6 +118,7 @@ module coati_matcher
       .in_last       (lane_in_last[lane]),
       .in_ready      (lane_in_ready[lane]),
       .in_idle       (lane_in_idle[lane]),
+      .active        (lane_active[lane]),
       .report_valid  (report_valid[lane]),
       .report_data   (report_data[REPORT_W * lane +: REPORT_W]),
       .report_ready  (report_ready[lane]),
@@ -123,7 +137,7 @@ module coati_matcher
   coati_handoff_queue #(
     .SHARE (HANDOFF_SHARE)
   ) u_handoff (
-    .clk           (core_clk),
+    .clk           (partition_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .write         (handoff_write),
@@ -132,7 +146,8 @@ module coati_matcher
     .handoff_data  (handoff_data),
     .handoff_ready (handoff_ready),
     .lane_count    (handoff_count),
-    .lane_leave    (handoff_leave)
+    .lane_leave    (handoff_leave),
+    .active        (handoff_active)
   );
 
   // chains are stitched at scan insertion

@@ -4,6 +4,7 @@ module coati_root_stage
   import coati_pkg::*;
 (
   input  logic              clk,
+  input  logic              scan_en,
 
   // byte that enters the broadcast register at this edge
   input  logic              read,
@@ -23,14 +24,25 @@ module coati_root_stage
 );
 
   logic [NODE_W-1:0] read_addr;
+  logic              read_enable;
+  logic              sram_clk;
   logic [31:0]       word;
 
   // read the entry of the next byte
   assign read_addr = cfg_write ? cfg_addr : read_byte;
+  assign read_enable = read || cfg_write;
+
+  // clock the SRAM only for an access
+  coati_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
 
   coati_sram_256x32 u_sram (
-    .clk    (clk),
-    .enable (read || cfg_write),
+    .clk    (sram_clk),
+    .enable (read_enable),
     .write  (cfg_write),
     .addr   (read_addr),
     .wdata  (cfg_data),
