@@ -794,6 +794,35 @@ report, a review or a failing test, and is listed here with it.
        cost of 0.02 mW in idle (Engine top power by unit, What random
        payload clocks or toggles without need). The checks are those of
        the first change above.
+   * - d051b7c
+     - ``coati_level_stage``, ``coati_root_stage``: each SRAM is clocked by
+       a gate of its own, enabled by its own enable (a read or a
+       configuration write). The root stage takes ``scan_en`` for the
+       gate's test enable. The SRAM sees an edge in every cycle in which it
+       is enabled, as before, and none in the others.
+     - The SRAMs' clock buffers in the partitions drew 0.69 mW in idle and
+       on random payload on trial 7's final netlists, where levels 1 to 5
+       are read in 1.2% of cycles or never (Engine top power by unit, The
+       current RTL on a routed top). The partition's benches pass (14 of
+       14), mutants 30 of 30 and 20 of 20, coverage 100% of lines and
+       branches. The top's benches pass (16 of 16, workload throughput 8.00
+       bytes per cycle), mutants 29 of 30 and 18 of 20, coverage 99.40% of
+       lines and 99.16% of branches (``signoff run --only
+       lock,design,bench,mutants,coverage`` at both levels).
+   * - d051b7c
+     - ``coati_matcher``, ``coati_lane``, ``coati_handoff_queue``: a gate
+       at the partition's clock port (``u_partition_gate``) clocks the
+       whole partition. It is enabled by each lane's ``active`` (a byte
+       offered, ``busy``, ``report_valid``, or ``in_idle`` or ``in_ready``
+       not yet settled), the hand-off queue's ``active``, ``cfg_valid``,
+       ``cfg_fence``, a pending configuration write and reset.
+     - In idle, every partition's tree above its gates, its SRAM branches
+       and its credit, queue and FIFO gates drew 1.78 of the engine's
+       4.72 mW on trial 7's final netlists, 8.5% of full load against the
+       15% bar. Every gate's enable lies inside the new gate's terms and
+       the credit registers hold while it is shut
+       (``scripts/check_clock_enables.py``). The checks are those of the
+       row above.
 
 One mutant of the top's draw survives these changes. It loses the reset of
 ``in_idle`` in a lane's credit. The top holds ``partition_rst_n`` low for at
@@ -809,3 +838,12 @@ every lane, and the mutant survived the top's runs on these changes. The
 top's isolated case now cuts a 7-, an 8- and a 9-byte pattern before its
 last byte in every lane, with that byte starting the next packet inside
 the same beat, and the isolated run catches the mutant.
+
+Two more mutants of the top's draw survive the partition gate of commit
+d051b7c: a lane's ``active`` stuck at 1, and the first three terms of
+``u_partition_gate``'s enable stuck at 1. Each only clocks a partition in
+cycles in which its gate would be shut. Every gate below keeps its own
+enable, and the registers on the partition gate's clock hold their values
+in those cycles, so no output can change and no test can observe either
+mutant (``scripts/check_clock_enables.py`` proves both conditions for every
+register value).

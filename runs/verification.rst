@@ -85,6 +85,10 @@ scratch folder, and failed as it should:
 
    * - Check
      - Bad input and what it printed
+   * - ``scripts/check_clock_enables.py``
+     - ``cfg_fence`` left out of the partition gate's enable (four lane
+       input gates fail), ``!in_ready`` left out of a lane's ``active``
+       (both lanes' ``in_ready`` fail), section Partition clock enables
    * - ``scripts/scan_shift.py``
      - one scan input rewired at the top ("chain 8 ends after 1955 flops"),
        one in the partition ("chain 0 ends after 1162 flops"), one flop's
@@ -272,3 +276,126 @@ lane each fail the extended ``isolated`` run with one unexpected record per
 lane; on the earlier case all three passed. The one survivor left loses the
 reset of ``in_idle`` in a lane's credit, and no input reaches it, for the
 reason given below the RTL freeze table of the design plan.
+
+Partition clock enables
+-----------------------
+
+The matcher partition's clock starts at ``u_partition_gate``, which gates
+``core_clk`` into ``partition_clk``. All 76 other clock gates of the
+partition are clocked by ``partition_clk``: the level-stage and SRAM gates,
+the lane input gates, the gathering stages, the report FIFOs, the hand-off
+queue and the two configuration gates. Four registers take ``partition_clk``
+with no gate between, ``in_ready`` and ``in_idle`` in each lane's credit
+unit. The partition gate drops no edge that a register or SRAM would take
+from ``core_clk`` if, with ``scan_en`` at 0, the enable of every other gate
+implies the partition gate's enable, and every register on
+``partition_clk`` itself has D equal to Q while that enable is 0.
+
+``make check-clock-enables`` proves both. It runs
+``scripts/check_clock_enables.py``, which elaborates the partition from
+``designs/coati_matcher.json`` with yosys (``read_slang``), with the ICG cell
+and the SRAM macros as black boxes, and flattens it. It finds the gates by
+cell type, takes the one on ``core_clk`` as the partition gate, and finds
+the loads of its output by connectivity. It then deletes every flip-flop and
+black box, so that their outputs become free variables, and proves each
+implication with ``sat -prove`` on the input cone of its signals, for one
+time step and from no initial state. A proof therefore covers every value of
+every register and SRAM read port, reachable or not. Before each proof the
+script checks that the assumption can hold at all, so that no implication
+passes vacuously. The check fails on a load of ``partition_clk`` that is
+neither a gate, a flip-flop nor an SRAM clock pin, on a latch, memory or
+asynchronous flip-flop, on a proof that times out or prints no result, and
+when yosys stops. It takes about 7 s on one core and is part of ``make ci``.
+
+The run below is on the RTL of commit d051b7c, which first carries
+``u_partition_gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Implication, with ``scan_en`` at 0
+     - Instances
+     - Proved
+   * - a gate's enable implies ``u_partition_gate``'s enable
+     - 76
+     - 76
+   * - D equals Q on ``partition_clk`` while ``u_partition_gate``'s enable is 0
+     - 4 registers
+     - 4
+   * - an SRAM on ``partition_clk`` has its enable at 0 while
+       ``u_partition_gate``'s enable is 0
+     - no SRAM found
+     - not used
+
+::
+
+   check_clock_enables: 77 clock gates, partition gate u_partition_gate.u_icg on core_clk, enable u_partition_gate.enable, output partition_clk
+   check_clock_enables: 76 gates below the partition gate, 4 registers and 0 SRAMs on the partition clock itself
+   check_clock_enables: proving 80 implications with scan_en at 0 and every register free
+   check_clock_enables: PASS gate g_lane[0].u_lane.g_level[1].u_stage.u_gate.u_icg (clocked by partition_clk)
+   check_clock_enables: PASS gate g_lane[0].u_lane.g_level[1].u_stage.u_sram_gate.u_icg (clocked by partition_clk)
+   ...
+   check_clock_enables: PASS gate g_lane[0].u_lane.u_root.u_sram_gate.u_icg (clocked by partition_clk)
+   check_clock_enables: PASS gate u_cfg_control_gate.u_icg (clocked by partition_clk)
+   check_clock_enables: PASS gate u_handoff.u_output_gate.u_icg (clocked by partition_clk)
+   check_clock_enables: PASS register g_lane[0].u_lane.u_credit.in_idle (1 bit)
+   check_clock_enables: PASS register g_lane[0].u_lane.u_credit.in_ready (1 bit)
+   ...
+   check_clock_enables: 80 of 80 implications proved, 0 not, 0 unhandled clock loads
+   check_clock_enables: PASS
+
+No implication held only in reachable states, so none had to be weakened.
+The proofs on the input cones give the same 80 results as the same proofs
+on the whole flattened partition, which take about 45 s.
+
+Bad inputs
+~~~~~~~~~~
+
+The check was run twice with ``--rtl``, which reads a copy in place of the
+design file of the same name. The first copy of ``coati_matcher.sv`` leaves
+``cfg_fence`` out of the partition gate's enable. Each lane's input control
+and packet gates open on ``cfg_fence`` to close an open packet at a fence,
+so those four gates fail::
+
+   check_clock_enables: FAIL gate g_lane[0].u_lane.u_input.u_control_gate.u_icg (clocked by partition_clk)
+   check_clock_enables:   g_lane[0].u_lane.u_input.u_control_gate.enable = 1
+   check_clock_enables:   u_partition_gate.enable = 0
+   check_clock_enables:   counterexample, 42 free nets in the cone, 7 not all zero:
+   check_clock_enables:     cfg_fence = 0x1
+   ...
+   check_clock_enables: 76 of 80 implications proved, 4 not, 0 unhandled clock loads
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.u_input.u_control_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.u_input.u_packet_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[1].u_lane.u_input.u_control_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[1].u_lane.u_input.u_packet_gate.u_icg
+   check_clock_enables: FAIL
+
+The second copy of ``coati_lane.sv`` leaves ``!in_ready`` out of the lane's
+``active``. A lane that holds nothing with ``in_ready`` low then stops the
+partition's clock, and ``in_ready`` never rises again::
+
+   check_clock_enables: FAIL register g_lane[0].u_lane.u_credit.in_ready (1 bit)
+   check_clock_enables:   u_partition_gate.enable = 0
+   check_clock_enables:   D = 1, Q = 0
+   ...
+   check_clock_enables: 78 of 80 implications proved, 2 not, 0 unhandled clock loads
+   check_clock_enables:   FAIL register g_lane[0].u_lane.u_credit.in_ready
+   check_clock_enables:   FAIL register g_lane[1].u_lane.u_credit.in_ready
+   check_clock_enables: FAIL
+
+Both runs exit with status 1. The other register values in a
+counterexample are the solver's choice and need not be reachable.
+
+What the check does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads the RTL only, not the synthesized or scan-inserted netlist.
+The ICG cell is a black box, so it assumes that the cell passes the edge
+after a high enable. Whether each enable arrives at its ICG in time is left
+to the timing runs. With ``scan_en`` at 1 every gate is forced on through its
+test enable, and that mode is not checked. SRAM read data is free in every
+proof, and because no SRAM takes ``partition_clk`` directly, the SRAM rule
+was not used. The check proves no edge is lost. It does not show that the
+partition gate ever closes, so it says nothing about idle power. Clock gates
+of ``coati_sme`` are not checked.
