@@ -253,10 +253,11 @@ stays in ``signoff/pending``.
    * - S-7
      - The last repair on the routed top is not part of the make flow.
      - Serious
-     - The final stage of each level swaps cells on routed hold misses to a
-       slower threshold voltage of the same footprint, timed one corner a
+     - The final stage of each level swaps cells of the same footprint on
+       the routed database, to a faster threshold voltage on setup misses at
+       SS and then to a slower one on hold misses at FF, timed one corner a
        session as sign-off times them, with no new routing
-       (``flow/lib/hold_eco.tcl``). A repair in the router's session was
+       (``flow/lib/vt_eco.tcl``). A repair in the router's session was
        dropped: its extraction took the wires' patches out of the written
        database.
      - ``make coati_matcher-final`` (``runs/coati_matcher_signoff.rst``,

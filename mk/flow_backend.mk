@@ -62,23 +62,28 @@ coati_matcher-route: coati_matcher-global-route
 	  --output $(MATCHER_RESULTS)/5_route.odb \
 	  -- $(backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold misses that the routed wires show are mended by threshold-voltage
-# swaps, in ps: hold at FF to the margin, setup at SS kept over its own.
+# Misses that the routed wires show are mended by threshold-voltage swaps
+# (flow/lib/vt_eco.tcl), in ps: setup at SS to its target first, then hold
+# at FF to its margin on the cells that no path under the setup margin uses.
 VT_HOLD_MARGIN := 3
 VT_SETUP_MARGIN := 20
-VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN)
+VT_SETUP_TARGET := 10
+VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET)
 
 # final database, netlist and GDS as sign-off names them, after the swaps
 coati_matcher-final: coati_matcher-route
 	$(STAMP) --stamp $(call stamp,coati_matcher,final) \
-	  --input $(BACKEND_CONFIG) flow/coati_matcher/config.mk flow/lib/hold_eco.tcl flow/lib/setup.tcl \
+	  --input $(BACKEND_CONFIG) flow/coati_matcher/config.mk flow/lib/vt_eco.tcl flow/lib/setup.tcl \
 	    'constraints/coati_matcher/*.sdc' \
 	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(VT_HOLD_MARGIN) vt_setup_margin=$(VT_SETUP_MARGIN) \
+	    vt_setup_target=$(VT_SETUP_TARGET) \
 	  --upstream $(call stamp,coati_matcher,route) \
 	  --output $(MATCHER_RESULTS)/6_final.odb $(MATCHER_RESULTS)/6_final.gds $(MATCHER_RESULTS)/6_final.v \
-	  -- sh -c "$(call backend_run,flow/lib/hold_eco.tcl,5_4_hold_eco) COATI_ECO_PASS=hold $(VT_ECO_ARGS) && \
-	    $(call backend_run,flow/lib/hold_eco.tcl,5_4_hold_apply) COATI_ECO_PASS=apply $(VT_ECO_ARGS) && \
-	    $(call backend_run,flow/lib/hold_eco.tcl,5_4_hold_check) COATI_ECO_PASS=check $(VT_ECO_ARGS) && \
+	  -- sh -c "$(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(VT_ECO_ARGS) && \
+	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(VT_ECO_ARGS) && \
+	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(VT_ECO_ARGS) && \
+	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(VT_ECO_ARGS) && \
 	    mv $(MATCHER_RESULTS)/5_route_eco.odb $(MATCHER_RESULTS)/5_route.odb && \
 	    $(backend_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 

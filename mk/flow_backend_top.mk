@@ -65,11 +65,7 @@ coati_sme-route: coati_sme-global-route
 	  -- $(call top_backend_orfs_on,$(TOP_ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist and GDS with the partitions' layouts merged in,
-# after the threshold-voltage swaps of flow/lib/vt_eco.tcl: setup at SS to
-# its target, then hold at FF to its margin on the cells that no path
-# under the setup margin uses
-VT_SETUP_TARGET := 10
-TOP_VT_ECO_ARGS := $(VT_ECO_ARGS) COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET)
+# after the same threshold-voltage swaps as the partition (mk/flow_backend.mk)
 coati_sme-final: coati_sme-route
 	$(STAMP) --stamp $(call stamp,coati_sme,final) \
 	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/vt_eco.tcl flow/lib/setup.tcl \
@@ -78,10 +74,10 @@ coati_sme-final: coati_sme-route
 	    vt_setup_target=$(VT_SETUP_TARGET) \
 	  --upstream $(call stamp,coati_sme,route) $(call stamp,coati_matcher,routed_views) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	  -- sh -c "$(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(TOP_VT_ECO_ARGS) && \
-	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(TOP_VT_ECO_ARGS) && \
-	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(TOP_VT_ECO_ARGS) && \
-	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(TOP_VT_ECO_ARGS) && \
+	  -- sh -c "$(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(VT_ECO_ARGS) && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(VT_ECO_ARGS) && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(VT_ECO_ARGS) && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(VT_ECO_ARGS) && \
 	    mv $(TOP_RESULTS)/5_route_eco.odb $(TOP_RESULTS)/5_route.odb && \
 	    $(top_backend_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 

@@ -12,23 +12,7 @@ set port_buffer [setting COATI_SCAN_PORT_BUFFER]
 set db [ord::get_db]
 
 # check the swap after the floorplan
-set flops {}
-set plain {}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  if {[string match SDF* [$master getName]]} {
-    lappend flops $inst
-  } else {
-    lappend plain "[$inst getName] ([$master getName])"
-  }
-}
-if {[llength $plain]} {
-  error "flops that are not scan flops: [llength $plain], first [lrange $plain 0 4]"
-}
-say "[llength $flops] flops, every one a scan flop"
+set flops [scan_flops]
 
 set enable [[[block] findBTerm scan_en] getNet]
 set off_enable 0
@@ -130,25 +114,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_near $in_buffer [to_microns [$in_box xMin]] [expr {$die_top - 2.0}]
 
   # QN of each flop into SI of the next
-  set length 0.0
-  set last_xy [list [to_microns [$in_box xMin]] $die_top]
-  foreach flop $order {
-    set si [$flop findITerm SI]
-    set tie_net [$si getNet]
-    $si disconnect
-    incr removed_ties [drop_idle_tie $tie_net]
-    $si connect $previous
-    set qn [$flop findITerm QN]
-    set previous [$qn getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create [block] "scan_chain_${chain}_[llength $order]_qn"]
-      $qn connect $previous
-    }
-    set xy [centre $flop]
-    set length [expr {$length + abs([lindex $xy 0] - [lindex $last_xy 0]) \
-      + abs([lindex $xy 1] - [lindex $last_xy 1])}]
-    set last_xy $xy
-  }
+  lassign [link_chain $chain $order $previous [list [to_microns [$in_box xMin]] $die_top]] \
+    previous ties length last_xy
+  incr removed_ties $ties
 
   # Replace the RTL's constant on scan_out with the last flop, through
   # a buffer at the port.

@@ -178,23 +178,7 @@ proc driver_of_inst {inst} {
 }
 
 # check the swap after the floorplan
-set flops {}
-set plain {}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  if {[string match SDF* [$master getName]]} {
-    lappend flops $inst
-  } else {
-    lappend plain "[$inst getName] ([$master getName])"
-  }
-}
-if {[llength $plain]} {
-  error "sequential cells that are not scan flops: [llength $plain], first [lrange $plain 0 4]"
-}
-say "[llength $flops] flops, every one a scan flop"
+set flops [scan_flops]
 
 # check scan_en on every SE and on the partitions
 set enable [[[block] findBTerm scan_en] getNet]
@@ -467,25 +451,7 @@ proc stitch_chain {chain flops} {
   place_near $in_buffer $in_x $in_y
 
   # QN of each flop into SI of the next
-  set length 0.0
-  set last_xy [list $in_x $in_y]
-  set removed_ties 0
-  foreach flop $order {
-    set si [$flop findITerm SI]
-    set tie_net [$si getNet]
-    $si disconnect
-    incr removed_ties [drop_idle_tie $tie_net]
-    $si connect $previous
-    set qn [$flop findITerm QN]
-    set previous [$qn getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create [block] "scan_chain_${chain}_[$flop getId]_qn"]
-      $qn connect $previous
-    }
-    set xy [centre $flop]
-    set length [expr {$length + [distance $xy $last_xy]}]
-    set last_xy $xy
-  }
+  lassign [link_chain $chain $order $previous [list $in_x $in_y]] previous removed_ties length last_xy
 
   # last flop to the output port buffer
   set out_buffer [free_scan_output $out_port $master $chain]

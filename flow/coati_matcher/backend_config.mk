@@ -16,7 +16,8 @@ export COATI_ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export COATI_ECO_CLOCK_SLEW = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export COATI_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# each SRAM's own gate drives its 25 fF clock pin
+export COATI_MACRO_CLOCK_GATE = ICGx2_ASAP7_75t_R
 export COATI_FLOW_SDC = constraints/coati_matcher/func.sdc
 
 # repair margins, in ps and percent

@@ -6,4 +6,4 @@ source flow/lib/route.tcl
 
 macros_on_tracks M4
 clock_wire_layer
-set ::coati_macro_clocks [detach_macro_clocks core_clk]
+set ::coati_macro_gates [detach_macro_gates]

@@ -467,7 +467,7 @@ estimate_parasitics -placement
 buffer_slow_clock_pins [setting COATI_ECO_CLOCK_BUFFER] [setting COATI_ECO_CLOCK_SLEW] late_clock
 
 # The shared step below hangs nothing more.
-set ::coati_macro_clocks {}
+set ::coati_macro_gates {}
 source flow/lib/post_cts.tcl
 
 # Test mode is constant in every mode, and the constraints hold it by case

@@ -3,7 +3,10 @@
 source flow/lib/setup.tcl
 source flow/lib/cts.tcl
 
-attach_macro_clocks $::coati_macro_clocks [setting COATI_MACRO_CLOCK_BUFFER]
+# hang the macros' own clock gates on the tree
+if {[llength $::coati_macro_gates]} {
+  attach_macro_gates $::coati_macro_gates [setting COATI_MACRO_CLOCK_GATE]
+}
 
 # Port budgets now count from the registers' mean clock arrival, so the
 # functional constraints are read again before repair.

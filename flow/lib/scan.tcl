@@ -90,3 +90,52 @@ proc place_near {inst x y} {
   $inst setLocation [to_dbu $x] [to_dbu $y]
   $inst setPlacementStatus PLACED
 }
+
+# Every sequential cell outside the macros and clock gates must be a scan
+# flop after the swap. Returns the scan flops.
+proc scan_flops {} {
+  set flops {}
+  set plain {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[string match SDF* [$master getName]]} {
+      lappend flops $inst
+    } else {
+      lappend plain "[$inst getName] ([$master getName])"
+    }
+  }
+  if {[llength $plain]} {
+    error "sequential cells that are not scan flops: [llength $plain], first [lrange $plain 0 4]"
+  }
+  say "[llength $flops] flops, every one a scan flop"
+  return $flops
+}
+
+# Link the flops of one chain, each QN into the next SI, from the net
+# before the first. Returns the last flop's QN net, the tie cells removed
+# from scan inputs, the wire length from start and the last flop's centre.
+proc link_chain {chain order previous start} {
+  set length 0.0
+  set last_xy $start
+  set removed_ties 0
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    set tie_net [$si getNet]
+    $si disconnect
+    incr removed_ties [drop_idle_tie $tie_net]
+    $si connect $previous
+    set qn [$flop findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [block] "scan_chain_${chain}_[$flop getId]_qn"]
+      $qn connect $previous
+    }
+    set xy [centre $flop]
+    set length [expr {$length + [distance $xy $last_xy]}]
+    set last_xy $xy
+  }
+  return [list $previous $removed_ties $length $last_xy]
+}
