@@ -806,7 +806,7 @@ report, a review or a failing test, and is listed here with it.
        current RTL on a routed top). The partition's benches pass (14 of
        14), mutants 30 of 30 and 20 of 20, coverage 100% of lines and
        branches. The top's benches pass (16 of 16, workload throughput 8.00
-       bytes per cycle), mutants 29 of 30 and 18 of 20, coverage 99.40% of
+       bytes per cycle), mutants 28 of 30 and 19 of 20, coverage 99.40% of
        lines and 99.16% of branches (``signoff run --only
        lock,design,bench,mutants,coverage`` at both levels).
    * - d051b7c
@@ -815,14 +815,23 @@ report, a review or a failing test, and is listed here with it.
        whole partition. It is enabled by each lane's ``active`` (a byte
        offered, ``busy``, ``report_valid``, or ``in_idle`` or ``in_ready``
        not yet settled), the hand-off queue's ``active``, ``cfg_valid``,
-       ``cfg_fence``, a pending configuration write and reset.
+       ``cfg_fence``, a pending configuration write and reset. The terms
+       other than the two configuration ports are kept as one net
+       (``held_active``), so that the ports join them in the gate's last
+       OR.
      - In idle, every partition's tree above its gates, its SRAM branches
        and its credit, queue and FIFO gates drew 1.78 of the engine's
        4.72 mW on trial 7's final netlists, 8.5% of full load against the
        15% bar. Every gate's enable lies inside the new gate's terms and
        the credit registers hold while it is shut
-       (``scripts/check_clock_enables.py``). The checks are those of the
-       row above.
+       (``scripts/check_clock_enables.py``). The gate is clocked at the
+       port, about 370 ps ahead of the registers that the port budgets
+       count from. On a trial's global route of the partition without the
+       kept net, ``cfg_valid`` passed an AND4 and three OR4 cells to the
+       gate's enable and missed by 137.8 ps at SS; with it, ``cfg_fence``
+       passes one OR3 and meets by 10.8 ps (Engine top power by unit,
+       Partition and SRAM clock gates). The checks are those of the row
+       above.
 
 One mutant of the top's draw survives these changes. It loses the reset of
 ``in_idle`` in a lane's credit. The top holds ``partition_rst_n`` low for at
@@ -839,9 +848,9 @@ top's isolated case now cuts a 7-, an 8- and a 9-byte pattern before its
 last byte in every lane, with that byte starting the next packet inside
 the same beat, and the isolated run catches the mutant.
 
-Two more mutants of the top's draw survive the partition gate of commit
-d051b7c: a lane's ``active`` stuck at 1, and the first three terms of
-``u_partition_gate``'s enable stuck at 1. Each only clocks a partition in
+Two more mutants of the top's draw survive the partition gate: a lane's
+``active`` stuck at 1, and the first three terms of ``held_active`` stuck
+at 1. Each only clocks a partition in
 cycles in which its gate would be shut. Every gate below keeps its own
 enable, and the registers on the partition gate's clock hold their values
 in those cycles, so no output can change and no test can observe either

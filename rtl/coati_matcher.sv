@@ -60,9 +60,15 @@ module coati_matcher
   // Stop the whole partition's tree while it holds nothing and nothing
   // arrives. Every clock gate below is enabled only inside these terms, so
   // no register or SRAM misses an edge that it would take from core_clk.
+  // The gate is clocked at the port, ahead of the registers that the port
+  // budgets count from, so the configuration ports join the other terms,
+  // kept as one net, in the gate's last OR.
+  (* keep *) logic held_active;
+  assign held_active = (|lane_active) || handoff_active || (|cfg_write) || !rst_n;
+
   coati_clock_gate u_partition_gate (
     .clk         (core_clk),
-    .enable      ((|lane_active) || handoff_active || cfg_valid || cfg_fence || (|cfg_write) || !rst_n),
+    .enable      (held_active || cfg_valid || cfg_fence),
     .test_enable (scan_en),
     .gated_clk   (partition_clk)
   );

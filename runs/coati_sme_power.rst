@@ -741,3 +741,79 @@ registers add clock power that runs in every cycle; the SRAMs' clock
 branches in the partitions (item I above) and the top tree's trunk are
 the largest parts. Each needs a change of the RTL or the tree and a
 rebuild of both levels, and none was made in this pass.
+
+Partition and SRAM clock gates
+------------------------------
+
+Commit d051b7c puts the whole partition behind one clock gate at its port
+(``u_partition_gate``) and each SRAM behind a gate of its own, enabled by
+its access (doc/plan.rst, section Clock gating, and the RTL freeze table).
+Commit 07a1785 hangs each SRAM's gate beside its SRAM, where the SRAM's
+clock buffer stood, and joins the configuration ports to the partition
+gate's last OR. ``make check-clock-enables`` proves that no gate or register
+of the partition loses an edge (runs/verification.rst, Partition clock
+enables).
+
+A trial built the partition alone from these commits' files through global
+routing at four threads, in a ``/var/cache`` folder beside the release
+build of commit 9ef0271, whose partition is the one before the change. Both
+clock tree databases were written as netlists, with parasitics estimated
+from placement at TT (``estimate_parasitics -placement -spef_file``, clock
+wires on M5), and ``scripts/power_ratios.py`` ran the partition's own bench
+on each. Its idle is the quiet end of the workload run, and its random run
+is the workload with random back-pressure, not the engine's random payload:
+
+.. list-table:: The partition alone after clock tree synthesis, estimated wires, standard cells (mW)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Before, clock
+     - Before, cells
+     - After, clock
+     - After, cells
+   * - Workload (full load)
+     - 1.097
+     - 2.149
+     - 1.153
+     - 2.188
+   * - Random back-pressure
+     - 0.802
+     - 1.367
+     - 0.739
+     - 1.297
+   * - Quiet end of the workload
+     - 0.526
+     - 0.550
+     - 0.004
+     - 0.020
+
+In idle the partition now draws leakage only, 0.53 mW less for each copy,
+so about 2.1 mW less for the engine, where trial 7's final netlists gave
+4.72 mW of idle against 20.86 mW of full load. Full load rises by 0.04 mW a
+copy, for the partition gate and the SRAM gates' ICGx2 cells. The
+partition's tree above its gates, summed per buffer at a clock activity of
+1 from the same estimated wires, fell from 0.503 to 0.366 mW a copy, since
+the SRAM clock buffers are gone. Of the 0.366 mW, 0.029 mW feeds only the
+gates of levels 2 to 5, the gathering pipeline and the report FIFO, 0.165
+mW only the other gates, and 0.172 mW both.
+
+The trial's global route met timing at SS after repair (worst slack 0.5 ps
+in the route's report, 10.8 ps on the database with placement
+parasitics), with the partition gate's enable from ``cfg_fence`` as the
+worst path. Before the configuration ports were joined in the gate's last
+OR, that path missed by 137.8 ps:
+
+.. code-block:: text
+
+   trial, first global route: cfg_valid -> AND4 -> AND4 -> OR4 -> OR4 -> OR4 -> u_partition_gate ENA   -137.8 ps
+   trial, second global route: cfg_fence -> BUFx3 -> OR3 -> u_partition_gate ENA                        10.8 ps
+   release build of 9ef0271 (partition before the change), worst path                                     73.6 ps
+
+The engine's ratios on final netlists were not run on this change, since
+neither level has been routed with it. On trial 7's figures, 2.1 mW less in
+idle gives about 12% of full load. Random payload gains only the SRAM
+gates of levels 1 to 5, which read in 1.2% of cycles or never there, about
+0.58 mW by the estimate of item I, which leaves about 42% against 40%. The
+partition's tree above its gates and the top's tree, which run in every
+cycle of random payload, are the next part to cut.
