@@ -809,7 +809,7 @@ report, a review or a failing test, and is listed here with it.
        bytes per cycle), mutants 28 of 30 and 19 of 20, coverage 99.40% of
        lines and 99.16% of branches (``signoff run --only
        lock,design,bench,mutants,coverage`` at both levels).
-   * - d051b7c
+   * - d051b7c, 6718662
      - ``coati_matcher``, ``coati_lane``, ``coati_handoff_queue``: a gate
        at the partition's clock port (``u_partition_gate``) clocks the
        whole partition. It is enabled by each lane's ``active`` (a byte
