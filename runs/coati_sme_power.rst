@@ -817,3 +817,34 @@ gates of levels 1 to 5, which read in 1.2% of cycles or never there, about
 0.58 mW by the estimate of item I, which leaves about 42% against 40%. The
 partition's tree above its gates and the top's tree, which run in every
 cycle of random payload, are the next part to cut.
+
+A lane gate over levels 2 to 5
+------------------------------
+
+On random payload a walk passes the root in 1.2% of cycles and none reaches
+level 2, but the partition's tree above the gates of levels 2 to 5 and the
+gathering pipeline runs in every cycle. A trial put them behind one more
+gate in each lane (``u_walk_gate``), enabled by any level's or the gathering
+pipeline's occupancy, a write to levels 2 to 5, or reset. Benches, mutants
+(30 of 30, 20 of 20 at the partition, 28 of 30 and 19 of 20 at the top) and
+coverage passed, and the clock-enable check proved the nested gates (94 of
+94).
+
+The tree builder balances each gate by the depth of the tree below it, so it
+hung chains of up to seven delay buffers on the other gates' branches to
+match the nested ones, and the registers' mean clock arrival rose with
+them. The port budgets count from that mean, so the partition gate's enable
+from ``cfg_fence`` missed again:
+
+.. code-block:: text
+
+   partition at CTS     delay buffers  tree buffers  mean register arrival (SS)  cfg_fence -> u_partition_gate
+   without lane gate         23             65            about 365 ps                 +10.8 ps
+   with lane gate            51             54            about 470 ps                 -67.9 ps
+
+The buffers that feed only the gates of levels 2 to 5 and the gathering
+pipeline drew 0.029 mW a copy before the change, and the new delay chains
+run in every cycle of random payload as well, so the change was not kept.
+A lane gate would pay only with a tree builder that leaves the nested
+gates' depth unbalanced, which moves the region's registers about 70 ps
+later than their neighbours.

@@ -88,7 +88,9 @@ scratch folder, and failed as it should:
    * - ``scripts/check_clock_enables.py``
      - ``cfg_fence`` left out of the partition gate's enable (four lane
        input gates fail), ``!in_ready`` left out of a lane's ``active``
-       (both lanes' ``in_ready`` fail), section Partition clock enables
+       (both lanes' ``in_ready`` fail), level 1's occupancy and the writes
+       left out of a lane gate's enable (ten gates fail), section Partition
+       clock enables
    * - ``scripts/scan_shift.py``
      - one scan input rewired at the top ("chain 8 ends after 1955 flops"),
        one in the partition ("chain 0 ends after 1162 flops"), one flop's
@@ -399,3 +401,83 @@ proof, and because no SRAM takes ``partition_clk`` directly, the SRAM rule
 was not used. The check proves no edge is lost. It does not show that the
 partition gate ever closes, so it says nothing about idle power. Clock gates
 of ``coati_sme`` are not checked.
+
+Nested gates
+~~~~~~~~~~~~
+
+The check now walks the gate tree from ``core_clk`` by connectivity, through
+the output of every gate, so that a gate may hang off another gate at any
+depth. Depth counts the gates between ``core_clk`` and a clock pin, so the
+partition gate is at depth 0. Every gate below another gate is proved
+against the enable of the gate that clocks it. A gate that no gate on
+``core_clk`` reaches fails, as does any load of a gated clock that is not a
+gate, a flip-flop or an SRAM clock pin.
+
+A register on a gate that clocks other gates must have D equal to Q while
+that gate's enable is 0. A register on a leaf gate, one that clocks no other
+gate, loads on that gate's enable by design and is only counted. Each SRAM
+must have its enable at 0 while the gate that clocks it is shut, so the 12
+SRAMs, each on its own gate, are now proved. A trial run that also demanded
+D equal to Q on the 152 registers of leaf gates failed 121 of them, for
+example ``first`` and ``node`` of each level and every register of the
+gathering stages, which take new values only when their gate opens.
+
+On the RTL of commit 4044177, before the lane gate, the check proves 92
+implications in about 5 s::
+
+   check_clock_enables: gate tree from core_clk: 1 gate at depth 0, 76 at depth 1
+   check_clock_enables: u_partition_gate.u_icg at depth 0 clocks 76 gates, 4 registers and 0 SRAMs
+   check_clock_enables: 76 gates below another gate, 4 registers on the 1 gate that clocks gates, 12 SRAMs on a gate, 152 registers on leaf gates need no proof
+   check_clock_enables: 92 of 92 implications proved, 0 not, 0 unhandled clock loads
+   check_clock_enables: PASS
+
+A trial added a lane gate ``u_walk_gate`` on the lane's ``clk`` that
+clocked levels 2 to 5 and ``u_gather``. It was not kept (Engine top power
+by unit, A lane gate over levels 2 to 5), but its RTL serves as the nested
+case. With its enable as tried, ``(|level_occupied) ||
+gather_occupied || (|cfg_write[LOCAL_LEVELS:2]) || !rst_n``, the check
+passes::
+
+   check_clock_enables: gate tree from core_clk: 1 gate at depth 0, 56 at depth 1, 22 at depth 2
+   check_clock_enables: u_partition_gate.u_icg at depth 0 clocks 56 gates, 4 registers and 0 SRAMs
+   check_clock_enables: g_lane[0].u_lane.u_walk_gate.u_icg at depth 1 clocks 11 gates, 0 registers and 0 SRAMs
+   check_clock_enables: g_lane[1].u_lane.u_walk_gate.u_icg at depth 1 clocks 11 gates, 0 registers and 0 SRAMs
+   check_clock_enables: 78 gates below another gate, 4 registers on the 3 gates that clock gates, 12 SRAMs on a gate, 152 registers on leaf gates need no proof
+   check_clock_enables: PASS gate g_lane[0].u_lane.g_level[2].u_stage.u_gate.u_icg (depth 2, clocked by g_lane[0].u_lane.u_walk_gate.u_icg)
+   ...
+   check_clock_enables: PASS gate g_lane[0].u_lane.u_walk_gate.u_icg (depth 1, clocked by u_partition_gate.u_icg)
+   ...
+   check_clock_enables: 94 of 94 implications proved, 0 not, 0 unhandled clock loads
+   check_clock_enables: PASS
+
+In a copy of that ``coati_lane.sv`` made as a bad input, the enable is ``(|level_occupied[LOCAL_LEVELS:2]) ||
+gather_occupied || !rst_n``. Level 1's occupancy is missing, so a walk can
+arrive at level 2 through a shut gate, and so are the configuration writes
+of levels 2 to 5, which open their SRAM gates. Five gates of each lane fail
+and the check exits with status 1::
+
+   check_clock_enables: FAIL gate g_lane[0].u_lane.g_level[2].u_stage.u_gate.u_icg (depth 2, clocked by g_lane[0].u_lane.u_walk_gate.u_icg)
+   check_clock_enables:   g_lane[0].u_lane.g_level[2].u_stage.u_gate.enable = 1
+   check_clock_enables:   g_lane[0].u_lane.u_walk_gate.enable = 0
+   check_clock_enables:   counterexample, 14 free nets in the cone, 5 not all zero:
+   check_clock_enables:     g_lane[0].u_lane.g_level[1].u_stage.u_sram.rdata = 0x200000020de00
+   check_clock_enables:     g_lane[0].u_lane.g_level[1].u_stage.valid = 0x1
+   ...
+   check_clock_enables: FAIL gate g_lane[0].u_lane.g_level[2].u_stage.u_sram_gate.u_icg (depth 2, clocked by g_lane[0].u_lane.u_walk_gate.u_icg)
+   check_clock_enables:   g_lane[0].u_lane.g_level[2].u_stage.u_sram.enable = 1
+   check_clock_enables:   g_lane[0].u_lane.u_walk_gate.enable = 0
+   check_clock_enables:   counterexample, 17 free nets in the cone, 4 not all zero:
+   check_clock_enables:     cfg_write = 0x4
+   ...
+   check_clock_enables: 84 of 94 implications proved, 10 not, 0 unhandled clock loads
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.g_level[2].u_stage.u_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.g_level[2].u_stage.u_sram_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.g_level[3].u_stage.u_sram_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.g_level[4].u_stage.u_sram_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[0].u_lane.g_level[5].u_stage.u_sram_gate.u_icg
+   check_clock_enables:   FAIL gate g_lane[1].u_lane.g_level[2].u_stage.u_gate.u_icg
+   ...
+   check_clock_enables: FAIL
+
+The check as it stood before, which proved every gate against the partition
+gate's enable only, passes this second copy with 82 of 82 implications.

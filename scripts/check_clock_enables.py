@@ -58,6 +58,10 @@ def plain(signal):
     return re.sub(r"[\\\s{},]", "", signal)
 
 
+def count(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
 def say(message):
     print(f"check_clock_enables: {message}", flush=True)
 
@@ -237,55 +241,96 @@ def find_checks(netlist, design):
     say(f"{len(gates)} clock gates, partition gate {partition_gate} on {clock_port}, "
         f"enable {partition_enable}, output {netlist.top_name(partition_clock)}")
 
-    gated_clocks = {netlist.cells[name]["connections"]["GCLK"][0]: name for name in gates}
-    checks = []
-
-    # every other gate implies the partition gate
-    for name in gates:
-        if name == partition_gate:
-            continue
-        cell = netlist.cells[name]
-        source = cell["connections"]["CLK"][0]
-        if source == partition_clock:
-            feed = netlist.top_name(partition_clock)
-        elif source in gated_clocks:
-            feed = f"output of {gated_clocks[source]}"
-        else:
-            feed = f"clock {netlist.top_name(source)}"
-        enable = netlist.signal(cell["connections"]["ENA"])
-        checks.append({"kind": "gate", "name": name, "note": f"clocked by {feed}",
-                       "set": [(enable, "1'1")], "prove": [(partition_enable, "1'1")],
-                       "cone": cell["connections"]["ENA"] + partition_cell["connections"]["ENA"]})
-
-    # every load of the partition clock other than a gate
-    unhandled = []
-    for name, cell in sorted(netlist.cells.items()):
+    # index the loads of every net
+    loads = {}
+    for name, cell in netlist.cells.items():
         for pin, bits in cell["connections"].items():
-            if partition_clock not in bits or cell["port_directions"][pin] == "output":
-                continue
+            if cell["port_directions"][pin] != "output":
+                for bit in bits:
+                    loads.setdefault(bit, []).append((name, pin))
+
+    # Walk the gate tree from the clock port. Depth counts the gates between
+    # the clock port and a clock pin, so the partition gate is at depth 0.
+    depth = {partition_gate: 0}
+    parent = {}
+    children = {name: [] for name in gates}
+    pending = [partition_gate]
+    while pending:
+        gate = pending.pop(0)
+        for name, pin in loads.get(netlist.cells[gate]["connections"]["GCLK"][0], []):
+            if netlist.cells[name]["type"] == GATE_CELL and pin == "CLK" and name not in depth:
+                depth[name] = depth[gate] + 1
+                parent[name] = gate
+                children[gate].append(name)
+                pending.append(name)
+    unhandled = []
+    for name in gates:
+        if name not in depth:
+            source = netlist.top_name(netlist.cells[name]["connections"]["CLK"][0])
+            unhandled.append(f"gate {name} is clocked by {source}, which no gate on {clock_port} drives")
+    levels = [sum(value == level for value in depth.values()) for level in range(max(depth.values()) + 1)]
+    shown = [count(levels[0], "gate") + " at depth 0"] + [f"{number} at depth {level}"
+                                                        for level, number in enumerate(levels) if level]
+    say(f"gate tree from {clock_port}: {', '.join(shown)}")
+
+    # every gate implies the gate that clocks it
+    checks = []
+    for name in sorted(parent):
+        cell = netlist.cells[name]
+        above = netlist.cells[parent[name]]
+        enable = netlist.signal(cell["connections"]["ENA"])
+        checks.append({"kind": "gate", "name": name, "note": f"depth {depth[name]}, clocked by {parent[name]}",
+                       "set": [(enable, "1'1")], "prove": [(netlist.signal(above["connections"]["ENA"]), "1'1")],
+                       "cone": cell["connections"]["ENA"] + above["connections"]["ENA"]})
+
+    # A register on a gate that clocks no other gate loads on that gate's
+    # enable by design, and its D may differ from Q while the gate is shut.
+    # Only registers beside other gates must hold.
+    leaf_registers = 0
+    for gate in sorted(depth, key=lambda name: (depth[name], name)):
+        gate_cell = netlist.cells[gate]
+        gated_clock = gate_cell["connections"]["GCLK"][0]
+        gate_enable = netlist.signal(gate_cell["connections"]["ENA"])
+        note = f"depth {depth[gate] + 1}, clocked by {gate}"
+        registers = 0
+        srams = 0
+        for name, pin in sorted(loads.get(gated_clock, [])):
+            cell = netlist.cells[name]
             if cell["type"] == GATE_CELL and pin == "CLK":
                 continue
             if cell["type"] == "$dff" and pin == "CLK":
+                registers += 1
+                if not children[gate]:
+                    leaf_registers += 1
+                    continue
                 data = cell["connections"]["D"]
                 state = cell["connections"]["Q"]
                 register = netlist.register_name(name)
                 checks.append({"kind": "register", "name": register,
-                               "note": f"{len(state)} bit{'s' if len(state) > 1 else ''}",
-                               "set": [(partition_enable, "1'0")],
+                               "note": f"{len(state)} bit{'s' if len(state) > 1 else ''}, {note}",
+                               "set": [(gate_enable, "1'0")],
                                "prove": [(netlist.signal(data), register)],
-                               "cone": data + state + partition_cell["connections"]["ENA"]})
+                               "cone": data + state + gate_cell["connections"]["ENA"]})
             elif (cell["type"] in netlist.blackboxes and pin == SRAM_CLOCK_PIN
                   and SRAM_ENABLE_PIN in cell["connections"]):
+                srams += 1
                 enable = cell["connections"][SRAM_ENABLE_PIN]
-                checks.append({"kind": "sram", "name": name, "note": f"{cell['type']} enable",
-                               "set": [(partition_enable, "1'0")], "prove": [(netlist.signal(enable), "1'0")],
-                               "cone": enable + partition_cell["connections"]["ENA"]})
+                checks.append({"kind": "sram", "name": name, "note": f"{cell['type']} enable, {note}",
+                               "set": [(gate_enable, "1'0")], "prove": [(netlist.signal(enable), "1'0")],
+                               "cone": enable + gate_cell["connections"]["ENA"]})
             else:
-                unhandled.append(f"{name} ({cell['type']}) pin {pin}")
+                unhandled.append(f"clock load {name} ({cell['type']}) pin {pin} on the output of {gate} "
+                                 "is neither a gate, a register nor an SRAM")
+        if children[gate]:
+            say(f"{gate} at depth {depth[gate]} clocks {count(len(children[gate]), 'gate')}, "
+                f"{count(registers, 'register')} and {count(srams, 'SRAM')}")
     for port, body in netlist.ports.items():
-        if body["direction"] == "output" and partition_clock in body["bits"]:
-            unhandled.append(f"output port {port}")
-    return checks, unhandled
+        if body["direction"] == "output":
+            for gate in depth:
+                if netlist.cells[gate]["connections"]["GCLK"][0] in body["bits"]:
+                    unhandled.append(f"output port {port} carries the output of {gate}")
+    branches = sum(bool(below) for below in children.values())
+    return checks, unhandled, {"branches": branches, "leaf registers": leaf_registers}
 
 
 def selection(netlist, signals):
@@ -438,12 +483,14 @@ def main():
     os.makedirs(out, exist_ok=True)
     design = elaborate(args, out)
     netlist = Netlist(os.path.join(out, "flat.json"), design["top"])
-    checks, unhandled = find_checks(netlist, design)
+    checks, unhandled, tree = find_checks(netlist, design)
     for load in unhandled:
-        say(f"FAIL clock load {load} on the partition clock is neither a gate, a register nor an SRAM")
+        say(f"FAIL {load}")
     counts = {kind: sum(check["kind"] == kind for check in checks) for kind in ["gate", "register", "sram"]}
-    say(f"{counts['gate']} gates below the partition gate, {counts['register']} registers and "
-        f"{counts['sram']} SRAMs on the partition clock itself")
+    clocks = "clocks" if tree["branches"] == 1 else "clock"
+    say(f"{counts['gate']} gates below another gate, {count(counts['register'], 'register')} on the "
+        f"{count(tree['branches'], 'gate')} that {clocks} gates, {counts['sram']} SRAMs on a gate, "
+        f"{tree['leaf registers']} registers on leaf gates need no proof")
     prove(args, out, netlist, checks)
 
     # summary
