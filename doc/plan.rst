@@ -263,15 +263,16 @@ Clock gating
 
 Every stage's registers sit behind a clock gate (``coati_clock_gate`` on
 ICGx1_ASAP7_75t_R), except the ingress's capture register and
-``s_axis_tready``, each lane's ``in_ready`` and ``in_idle``, the core
-reset registers and the synchronizers. A level stage's gate is enabled by the previous level's
+``s_axis_tready``, the core reset registers and the synchronizers. A level stage's gate is enabled by the previous level's
 hit or its own valid walk, taken in the same cycle, so a stage empties when no
 walk arrives. The input stages, gathering pipelines, FIFOs, queues, feeders,
 merge and register slices are gated when they hold nothing. Registers that
 change far less often than their stage takes a byte have gates of their
 own: the lane's broadcast byte, which is loaded only for a walk that will
 compare it, its report offset and sequence tags, the feeder's slot pointers
-and packet state, and the ingress's spare entry. Each SRAM has a gate of its own, enabled by
+and packet state, and the ingress's spare entry. Each lane's ``in_ready`` and ``in_idle``
+are clocked only in a cycle in which one of them changes. Each SRAM has a
+gate of its own, enabled by
 its access (a read or a configuration write), so that its clock pin and the
 wire to it toggle only in a cycle with an access.
 
@@ -281,8 +282,7 @@ holds anything (an input, broadcast, level, gathering, report or hand-off
 entry), until each lane's ``in_ready`` and ``in_idle`` registers have
 settled, while the hand-off queue holds a walk, during a configuration write
 or fence, and in reset. Every gate below it is enabled only inside these
-terms, and ``in_ready`` and ``in_idle`` keep their values while it is
-closed, so no register or SRAM misses an edge that it would take from
+terms, so no register or SRAM misses an edge that it would take from
 ``core_clk``. ``scripts/check_clock_enables.py`` proves both on the
 partition's RTL for every register value, not only reachable ones.
 
@@ -332,9 +332,10 @@ SRAM is clocked about when the clock gates are, ahead of the registers
 behind them, which gives its 50 ps hold time room without many hold
 buffers. The gate is sized up to ICGx2 there for the SRAM's 25 fF clock
 pin. The tree is built below the partition gate, which is placed beside the
-clock port. Each lane's ``in_ready`` and ``in_idle`` are the partition's
-only registers clocked straight from the partition gate, and the tree
-builder clocks them as plain sinks of the root.
+clock port. Every sink of that tree is a clock gate. The tree builder
+balances register sinks against gate sinks with delay buffers, so the
+lanes' ``in_ready`` and ``in_idle`` sit behind a gate of their own rather
+than on the partition gate's clock.
 
 The top's tree is designed in three steps, since the tree builder alone
 spread the top's registers over 166 ps at the slow corner
@@ -832,6 +833,26 @@ report, a review or a failing test, and is listed here with it.
        passes one OR3 and meets by 10.8 ps (Engine top power by unit,
        Partition and SRAM clock gates). The checks are those of the row
        above.
+   * - (this change)
+     - ``coati_lane_credit``: ``in_ready`` and ``in_idle`` are clocked by a
+       gate of their own again, enabled only when either register's next
+       value differs from its present one, or in reset. The values are
+       those of every cycle before.
+     - The change of commit a15ab9a had put both registers on the ungated
+       clock, and after commit d051b7c they were the only register sinks
+       of the partition gate's tree. The tree builder balanced those four
+       sinks against the 64 gate sinks with 23 delay buffers. On a trial of
+       the partition through global routing with this change, the tree
+       has 9 delay buffers and 50 other buffers instead of 23 and 65, the
+       buffers above the gates draw 0.265 mW instead of 0.366 mW a copy at
+       a clock activity of 1, the registers' mean clock arrival at SS falls
+       from about 365 to 308 ps, and the partition gate's enable path
+       meets by 19.3 ps (Engine top power by unit, Clock gate for the lane
+       credit). The partition's benches pass (14 of 14), mutants 30 of 30
+       and 20 of 20, coverage 100% of lines and branches. The top's
+       benches pass (16 of 16), mutants 28 of 30 and 19 of 20 with the
+       survivors named below the table, coverage 99.40% of lines and
+       99.16% of branches.
 
 One mutant of the top's draw survives these changes. It loses the reset of
 ``in_idle`` in a lane's credit. The top holds ``partition_rst_n`` low for at

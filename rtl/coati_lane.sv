@@ -200,6 +200,7 @@ module coati_lane
   ) u_credit (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .accept           (accept),
     .input_valid      (input_valid),
     .compare          (compare),

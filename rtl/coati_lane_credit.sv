@@ -10,6 +10,7 @@ module coati_lane_credit
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // bytes on their way
   input  logic                          accept,
@@ -35,6 +36,9 @@ module coati_lane_credit
 
   localparam int NEED_W = $clog2(REPORT_DEPTH + HANDOFF_SHARE + 8);
 
+  logic              credit_clk;
+  logic              ready_next;
+  logic              idle_next;
   logic [NEED_W-1:0] bytes_ahead;
   logic [NEED_W-1:0] report_need;
   logic [NEED_W-1:0] handoff_need;
@@ -53,15 +57,26 @@ module coati_lane_credit
   assign handoff_need = NEED_W'(handoff_count) - NEED_W'(handoff_leave)
                       + NEED_W'(gather_walks) + NEED_W'(compare && last_level_live) + bytes_ahead;
 
-  // Clock ready and idle on the free-running clock. A gate of their own
-  // would be open in every cycle of traffic and cost more than it saves.
-  always_ff @(posedge clk) begin
+  assign ready_next = (report_need <= NEED_W'(REPORT_DEPTH + 1)) && (handoff_need <= NEED_W'(HANDOFF_SHARE));
+  assign idle_next = !(accept || busy);
+
+  // Clock ready and idle only when one of them changes. Both change a few
+  // times a packet, and on the partition's clock they were the tree's only
+  // register sinks, which it balanced against the gates with delay buffers.
+  coati_clock_gate u_gate (
+    .clk         (clk),
+    .enable      ((ready_next != in_ready) || (idle_next != in_idle) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
       in_idle <= 1'b1;
     end else begin
-      in_ready <= (report_need <= NEED_W'(REPORT_DEPTH + 1)) && (handoff_need <= NEED_W'(HANDOFF_SHARE));
-      in_idle <= !(accept || busy);
+      in_ready <= ready_next;
+      in_idle <= idle_next;
     end
   end
 

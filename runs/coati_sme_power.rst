@@ -848,3 +848,64 @@ run in every cycle of random payload as well, so the change was not kept.
 A lane gate would pay only with a tree builder that leaves the nested
 gates' depth unbalanced, which moves the region's registers about 70 ps
 later than their neighbours.
+
+Clock gate for the lane credit
+------------------------------
+
+After the partition gate, each lane's ``in_ready`` and ``in_idle`` were the
+only register sinks of the partition's tree, four against 64 gate sinks,
+and the tree builder balanced the two groups with 23 delay buffers. The
+credit registers went back behind a gate of their own, enabled only when a
+next value differs from the present one (doc/plan.rst, RTL freeze table),
+which gives the tree gate sinks alone. A trial built the partition through
+global routing at four threads, and the same estimated-wire runs as above
+give:
+
+.. list-table:: The partition alone after clock tree synthesis, estimated wires
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Before the gates
+     - Partition and SRAM gates
+     - With the credit gate
+   * - Delay buffers, other tree buffers
+     - 16, 77
+     - 23, 65
+     - 9, 50
+   * - Buffers above the gates, clock activity 1 (mW)
+     - 0.503
+     - 0.366
+     - 0.265
+   * - Workload, standard cells (mW)
+     - 2.149
+     - 2.188
+     - 2.093
+   * - Random back-pressure, standard cells (mW)
+     - 1.367
+     - 1.297
+     - 1.198
+   * - Quiet end of the workload, standard cells (mW)
+     - 0.550
+     - 0.020
+     - 0.021
+   * - Registers' mean clock arrival at SS (ps)
+     - about 325
+     - about 365
+     - about 308
+   * - Worst setup slack at SS after global routing (ps)
+     - 73.6
+     - 10.8
+     - 19.3
+
+The worst path is now ``cfg_valid`` to the partition gate's enable, and the
+credit gate's enable from ``report_ready`` meets by 32.5 ps.
+
+Applied to trial 7's engine figures, the three partition changes take
+about 0.24 mW a copy off the tree that runs in every cycle of random payload
+and 0.53 mW a copy off idle, and full load falls by about 0.06 mW a copy.
+That gives about 8.4 of 20.6 mW on random payload (40.7%) and 2.6 mW in
+idle (12.6%). These are estimates from trees on estimated wires, added to
+figures of another build. The engine's ratios need both levels built and
+routed on this RTL, and random payload stays a miss by this estimate until
+the top's own tree above its gates draws less.
