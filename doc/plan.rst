@@ -833,7 +833,7 @@ report, a review or a failing test, and is listed here with it.
        passes one OR3 and meets by 10.8 ps (Engine top power by unit,
        Partition and SRAM clock gates). The checks are those of the row
        above.
-   * - (this change)
+   * - 5fe6f9f
      - ``coati_lane_credit``: ``in_ready`` and ``in_idle`` are clocked by a
        gate of their own again, enabled only when either register's next
        value differs from its present one, or in reset. The values are
