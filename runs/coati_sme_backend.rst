@@ -728,3 +728,31 @@ the lower of the setup margin and what the setup pass reached, less 1 ps.
 It failed, as it should, with the setup pass's result replaced by 50 ps and
 a margin of 100 ps: ``after the swaps, setup 6.4 ps (at least 49.0: the
 setup pass reached 50.0, margin 100.0)``.
+
+Build of commit 9ef0271 in a fresh folder
+-----------------------------------------
+
+``make -j2 -k signoff SIGNOFF_FLAGS=--record`` ran on a clone of commit
+9ef0271 with ``build/`` a new folder under ``/var/cache``, on a machine
+whose earlier build folders were gone. The partition's part of it
+completed in 1 h 16 min: detailed routing took 52 min at eight threads,
+and its whole sign-off run gave SIGNOFF PASS with 27 checks passed and the
+same recorded figures as the eighth run of the partition (setup +84.5 ps
+at SS, hold +6.5 ps at FF, drop 0.117%, 35.8 mW, 18,639 um2),
+so ``runs/signoff.csv`` came out unchanged. Its scan shift and four-state
+checks passed.
+
+The top's tree step reproduced the earlier build's figures (registers'
+mean 483.7 ps at SS on estimated wires), and its global route met timing
+with no overflow:
+
+.. code-block:: text
+
+   coati: 5_1_grt wns_ps 1.1 tns_ps 0.0 hold_ps 9.6 area_um2 86715
+   Total          9664073        588521            6.09%             0 /  0 /  0
+
+The top's detailed routing was stopped after 4 min, since the RTL changes
+of the partition and SRAM clock gates (Engine top power by unit) replace
+this partition, and the machine went to the trials of that RTL. The top's
+final stage with the threshold-voltage swaps, its sign-off run and the
+release run therefore did not run in this build.

@@ -39,3 +39,11 @@ coati_matcher_signoff_8,coati_matcher,signoff,0.0845,,0.0065,,0,18639,c93ace8
 coati_sme_grt_3,coati_sme,5_1_grt,0.0012,0.0,0.0096,0,,86696,c93ace8
 coati_sme_route_trial_7,coati_sme,5_2_route,,,,,0,,45fee53+
 coati_sme_signoff_trial_7,coati_sme,signoff,-0.0198,-0.0535,-0.0112,,0,,45fee53+
+coati_matcher_signoff_9,coati_matcher,signoff,0.0845,,0.0065,,0,18639,9ef0271
+coati_sme_cts_4,coati_sme,4_cts,,,,,,,9ef0271
+coati_sme_grt_4,coati_sme,5_1_grt,0.0011,0.0,0.0096,0,,86715,9ef0271
+coati_sme_route_stopped_2,coati_sme,5_2_route,,,,,,,9ef0271
+coati_matcher_grt_trial_9,coati_matcher,5_1_grt,-0.1634,-0.1634,0.0100,,,9582,d051b7c+
+coati_matcher_grt_trial_10,coati_matcher,5_1_grt,0.0005,0.0,0.0098,,,9595,6718662
+coati_matcher_grt_trial_11,coati_matcher,5_1_grt,-0.0790,-0.0790,0.0101,,,9582,4044177+
+coati_matcher_grt_trial_12,coati_matcher,5_1_grt,0.0073,0.0,0.0101,,,9609,5fe6f9f
