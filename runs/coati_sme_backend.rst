@@ -734,9 +734,10 @@ Build of commit 9ef0271 in a fresh folder
 
 ``make -j2 -k signoff SIGNOFF_FLAGS=--record`` ran on a clone of commit
 9ef0271 with ``build/`` a new folder under ``/var/cache``, on a machine
-whose earlier build folders were gone. The partition's part of it
-completed in 1 h 16 min: detailed routing took 52 min at eight threads,
-and its whole sign-off run gave SIGNOFF PASS with 27 checks passed and the
+whose earlier build folders were gone. The partition's final layout was
+written 1 h 7 min after the start, of which detailed routing took 52 min at
+eight threads, and its whole sign-off run ended 17 min later with SIGNOFF
+PASS with 27 checks passed and the
 same recorded figures as the eighth run of the partition (setup +84.5 ps
 at SS, hold +6.5 ps at FF, drop 0.117%, 35.8 mW, 18,639 um2),
 so ``runs/signoff.csv`` came out unchanged. Its scan shift and four-state
