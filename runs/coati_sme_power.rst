@@ -909,3 +909,62 @@ idle (12.6%). These are estimates from trees on estimated wires, added to
 figures of another build. The engine's ratios need both levels built and
 routed on this RTL, and random payload stays a miss by this estimate until
 the top's own tree above its gates draws less.
+
+The top's tree above its gates
+------------------------------
+
+Random payload runs the top's tree above its gates in every cycle, as idle
+does. Its buffers were summed on the tree database of the build of commit
+9ef0271 (before the partition changes), with parasitics estimated from
+placement at TT and a clock activity of 1, each buffer under the unit
+whose sinks alone it drives, or under "shared" where it drives more than
+one unit. The clock gates' own power is listed apart:
+
+.. list-table:: Top tree above the gates, build of commit 9ef0271 after clock tree synthesis (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit below the buffers
+     - Buffers
+     - Gates
+   * - Shared trunk and branches
+     - 0.978
+     -
+   * - Ingress capture register (ungated)
+     - 0.308
+     - 0.016
+   * - Reset registers (ungated)
+     - 0.255
+     -
+   * - Lane feeders
+     - 0.204
+     - 0.140
+   * - Deep levels, including their SRAM branches
+     - 0.188
+     - 0.008
+   * - Report merge, including the pattern table's branch
+     - 0.108
+     - 0.050
+   * - Egress FIFO, deep report queue
+     - 0.170
+     - 0.114
+   * - Partition clock pin branches
+     - 0.081
+     -
+   * - Slices, arbiter, report ports, configuration
+     - 0.057
+     - 0.078
+   * - Total
+     - 2.347
+     - 0.405
+
+The deep levels' and the pattern table's SRAMs are still clocked on every
+cycle, on designed branches that land 40 ps before the registers' mean. A
+gate of their own, as in the partition, would stop about 0.2 mW of these
+branches on random payload, but its enable comes from the same compare
+paths as the SRAM address, and the gate is clocked one cell delay before
+the SRAM, so those paths would lose about 45 ps against the pattern
+table's -19.8 ps before swaps on trial 7. The reset registers' and the
+ingress capture's branches, 0.56 mW together, are the designed branches
+that bring ungated registers to the mean, and the trunk is the tree
+builder's own.
