@@ -184,6 +184,9 @@ Clock port      ``func``  ``scan_shift``  Domain
 ``egress_clk``  1.25 ns   10 ns           Egress FIFO read side and ``m_axis_``
 ==============  ========  ==============  =========================================
 
+Each partition gates its own ``core_clk`` at its clock pin while it holds
+nothing and is offered nothing, which changes nothing at its ports.
+
 The two clocks are asynchronous, and you need not relate their phases.
 Only the egress FIFO and its reset bridge cross between them,
 through Gray-coded pointers and two-flop synchronizers. The constraints
@@ -345,8 +348,11 @@ are estimates.
 =========================================  ===========  ===============  =============  ==============================================================
 Power, typical corner, 1 GHz (mW)          Full load    Random payload   Idle           Run
 =========================================  ===========  ===============  =============  ==============================================================
-Standard cells, engine                     20.30        10.42 (51.3%)    2.90 (14.3%)   ``make power-ratios`` on the final netlists of commit 1c90472
-                                                                                        with their SPEF (``runs/coati_sme_power.rst``)
+Standard cells, engine                     20.86        9.35 (44.8%)     4.72 (22.6%)   ``scripts/power_ratios.py`` on trial 7's final netlists, RTL
+                                                                                        before the partition gate, with their SPEF
+                                                                                        (``runs/coati_sme_power.rst``)
+Standard cells, engine, estimate           about 20.6   about 8.4        about 2.6      trial 7's figures less the partition trials' changes after
+for the current RTL                                     (40.7%)          (12.6%)        clock tree synthesis, estimated wires (same record)
 SRAMs, engine (estimate)                   73.0         8.1              0              same run (``README.rst``)
 Standard cells, synthesized netlists       8.18         36.3%            6.2%           ``scripts/power_ratios.py --partition`` on commit a15ab9a,
                                                                                         no parasitics or clock trees (``doc/plan.rst``, RTL freeze)
@@ -390,12 +396,14 @@ Known limits and open items
 
 The items of ``signoff/pending`` come first.
 
-* Power ratios. Random payload draws 51.3% of full load's standard-cell
-  power against 40% on the final netlists of commit 1c90472, and idle 14.3%
-  against 15%. Commit a15ab9a brings random payload to 36.3% on synthesized
-  netlists, not yet on a final netlist.
-  Clocking each SRAM from its stage's gate waits for a tree step that can
-  clock those SRAMs ahead of the gate's registers.
+* Power ratios. Random payload draws 44.8% of full load's standard-cell
+  power against 40%, and idle 22.6% against 15%, on trial 7's final
+  netlists, whose partitions had no gate at their clock port. Each
+  partition is now clocked through a gate at its port that shuts its whole
+  tree while it holds nothing, and each SRAM through a gate of its own.
+  On partition trials this gives an estimated 12.6% in idle and 40.7% on
+  random payload, not yet measured on final netlists of both levels. What
+  is left on random payload is the top's tree above its gates.
 * Top slack. The last whole sign-off run missed setup by 68.8 ps at SS on
   the level 6 SRAM's address, whose clock pin had 289 ps of slew, and hold
   by 21.7 ps from ``scan_in[8]`` to chain 8's first flop. The tree step now
