@@ -274,10 +274,15 @@ stays in ``signoff/pending``.
      - Random payload draws 51.3% of full load's standard-cell power
        against 40%.
      - Serious
-     - Power broken down by unit; changes A to H and J (commit a15ab9a).
-     - ``make power-by-unit`` (``runs/coati_sme_power.rst``), and the
-       synthesized netlists' 36.3%; ``make power-ratios`` on a final
-       netlist, not yet run
+     - Power broken down by unit; changes A to H and J (commit a15ab9a);
+       a gate at each partition's clock port, a gate for each SRAM and for
+       the lane credit registers (commits d051b7c, 6718662, 5fe6f9f),
+       proved by ``make check-clock-enables``.
+     - ``make power-by-unit`` and ``scripts/power_ratios.py`` on trial 7's
+       final netlists (44.8% random payload, 22.6% idle) and on partition
+       trials after clock tree synthesis (``runs/coati_sme_power.rst``);
+       ``make power-ratios`` on final netlists of the current RTL, not yet
+       run
    * - S-10
      - One reset flop drives all four partitions across the band.
      - Minor
@@ -292,5 +297,8 @@ stays in ``signoff/pending``.
    * - S-12
      - The top's scan script repeats six procedures of the partition's.
      - Minor
-     - Seven shared procedures in ``flow/lib/scan.tcl``.
-     - Both levels' stitched databases byte-identical to the earlier ones
+     - Seven shared procedures in ``flow/lib/scan.tcl``, and two more for
+       the scan flop check and the chain linking (commit 07a1785).
+     - Both levels' stitched databases byte-identical to the earlier ones;
+       after commit 07a1785 the partition's chains on a trial's placement
+       are the same as before it
