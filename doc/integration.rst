@@ -351,8 +351,8 @@ Power, typical corner, 1 GHz (mW)          Full load    Random payload   Idle   
 Standard cells, engine                     20.86        9.35 (44.8%)     4.72 (22.6%)   ``scripts/power_ratios.py`` on trial 7's final netlists, RTL
                                                                                         before the partition gate, with their SPEF
                                                                                         (``runs/coati_sme_power.rst``)
-Standard cells, engine, estimate           about 20.6   about 8.4        about 2.6      trial 7's figures less the partition trials' changes after
-for the current RTL                                     (40.7%)          (12.6%)        clock tree synthesis, estimated wires (same record)
+Standard cells, engine, current            21.03        8.83 (42.0%)     2.84 (13.5%)   ``scripts/power_ratios.py`` at global routing with estimated
+partition, estimated wires                                                              wires, top of commit 9ef0271 (same record)
 SRAMs, engine (estimate)                   73.0         8.1              0              same run (``README.rst``)
 Standard cells, synthesized netlists       8.18         36.3%            6.2%           ``scripts/power_ratios.py --partition`` on commit a15ab9a,
                                                                                         no parasitics or clock trees (``doc/plan.rst``, RTL freeze)
@@ -401,9 +401,10 @@ The items of ``signoff/pending`` come first.
   netlists, whose partitions had no gate at their clock port. Each
   partition is now clocked through a gate at its port that shuts its whole
   tree while it holds nothing, and each SRAM through a gate of its own.
-  On partition trials this gives an estimated 12.6% in idle and 40.7% on
-  random payload, not yet measured on final netlists of both levels. What
-  is left on random payload is the top's tree above its gates.
+  At global routing with estimated wires this gives 13.5% in idle and
+  42.0% on random payload, not yet measured on final netlists of both
+  levels. What is left on random payload is the top's tree above its
+  gates.
 * Top slack. The last whole sign-off run missed setup by 68.8 ps at SS on
   the level 6 SRAM's address, whose clock pin had 289 ps of slew, and hold
   by 21.7 ps from ``scan_in[8]`` to chain 8's first flop. The tree step now

@@ -901,14 +901,36 @@ give:
 The worst path is now ``cfg_valid`` to the partition gate's enable, and the
 credit gate's enable from ``report_ready`` meets by 32.5 ps.
 
-Applied to trial 7's engine figures, the three partition changes take
-about 0.24 mW a copy off the tree that runs in every cycle of random payload
-and 0.53 mW a copy off idle, and full load falls by about 0.06 mW a copy.
-That gives about 8.4 of 20.6 mW on random payload (40.7%) and 2.6 mW in
-idle (12.6%). These are estimates from trees on estimated wires, added to
-figures of another build. The engine's ratios need both levels built and
-routed on this RTL, and random payload stays a miss by this estimate until
-the top's own tree above its gates draws less.
+The engine's ratios were then run on estimated wires, with the top's
+netlist and tree of the build of commit 9ef0271 at global routing and the
+partition copies either from that build or from the trial with the credit
+gate, both at global routing (``estimate_parasitics -placement -spef_file``
+on each database, ``scripts/power_ratios.py`` with ``--partition`` and both
+SPEF files). Only the partition differs between the two runs:
+
+.. code-block:: text
+
+   partition of commit 9ef0271 (before the gates)
+   run      test                    window ns    seq mW   comb mW  clock mW  cells mW  SRAM mW*
+   full     workload                1286-2566     6.803     4.308    10.159    21.270    73.007
+   random   random_payload          1286-2566     2.081     1.819     5.711     9.611     8.142
+   idle     idle                    1526-4726     0.249     0.090     4.611     4.950     0.000
+   idle / full load: 23.3% (limit 15%) FAIL
+   random / full load: 45.2% (limit 40%) FAIL
+
+   partition of commit 5fe6f9f (partition, SRAM and credit gates)
+   full     workload                1286-2566     6.781     4.322     9.930    21.033    73.007
+   random   random_payload          1286-2566     2.088     1.810     4.931     8.829     8.142
+   idle     idle                    1526-4726     0.229     0.083     2.525     2.836     0.000
+   idle / full load: 13.5% (limit 15%) ok
+   random / full load: 42.0% (limit 40%) FAIL
+
+On trial 7's final netlists with extracted wires the same method gave
+44.8% and 22.6% for the partition before the gates, against 45.2% and
+23.3% here, so the estimated wires read about half a point high. With the
+gates, idle meets its bar, and random payload misses by 0.42 mW of 21.03.
+That is the top's tree above its gates, which runs in every cycle of random
+payload as in idle (2.5 mW of the 2.8 mW in idle is clock).
 
 The top's tree above its gates
 ------------------------------
