@@ -932,6 +932,29 @@ gates, idle meets its bar, and random payload misses by 0.42 mW of 21.03.
 That is the top's tree above its gates, which runs in every cycle of random
 payload as in idle (2.5 mW of the 2.8 mW in idle is clock).
 
+``scripts/power_by_unit.py`` on the second run splits the random payload's
+5.76 mW of clock power (clock buffers, gate cells and register clock pins)
+by unit. The largest parts run in every cycle of random payload whatever
+the payload does:
+
+.. code-block:: text
+
+   random payload, clock power by unit (mW)      clk buf  clk gate  reg clk   clock
+   top clock distribution                          0.946     0.000    0.000   0.946
+   partition clock distribution (4 copies)         0.899     0.007    0.000   0.906
+   partition lane input (4 copies)                 0.545     0.055    0.277   0.876
+   ingress                                         0.597     0.013    0.237   0.847
+   lane feeders                                    0.519     0.052    0.255   0.825
+   resets                                          0.289     0.000    0.000   0.289
+   total, every unit                               4.537     0.394    0.824   5.755
+
+The lane inputs, the ingress and the feeders take a byte or a beat in every
+cycle of random payload, so their registers' clocks are needed, but the
+buffers below their gates (0.55, 0.60 and 0.52 mW of clock buffers) are
+the tree builder's subtrees under each ICGx1 cell, which drives only a few
+flops by itself. The reset registers' branches draw 0.29 mW for eleven
+flops.
+
 The top's tree above its gates
 ------------------------------
 
