@@ -949,10 +949,11 @@ the payload does:
    total, every unit                               4.537     0.394    0.824   5.755
 
 The lane inputs, the ingress and the feeders take a byte or a beat in every
-cycle of random payload, so their registers' clocks are needed, but the
-buffers below their gates (0.55, 0.60 and 0.52 mW of clock buffers) are
-the tree builder's subtrees under each ICGx1 cell, which drives only a few
-flops by itself. The reset registers' branches draw 0.29 mW for eleven
+cycle of random payload, so their registers' clocks are needed. The clock
+buffers counted under them (0.55, 0.60 and 0.52 mW) are those of their
+gates' subtrees and, for the ingress, the capture register's ungated
+branch. An ICGx1 cell drives only a few flops by itself, so the tree
+builder puts buffers under nearly every gate. The reset registers' branches draw 0.29 mW for eleven
 flops.
 
 The top's tree above its gates
