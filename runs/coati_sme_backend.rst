@@ -757,3 +757,43 @@ of the partition and SRAM clock gates (Engine top power by unit) replace
 this partition, and the machine went to the trials of that RTL. The top's
 final stage with the threshold-voltage swaps, its sign-off run and the
 release run therefore did not run in this build.
+
+Partition with its clock gates, trial build
+-------------------------------------------
+
+The partition of commit 5fe6f9f (the gate at its clock port, the SRAM
+gates and the credit gate, doc/plan.rst, RTL freeze table) was built in a
+``/var/cache`` trial folder through its routed views at six threads.
+Detailed routing took 1 h 21 min with no marker left. The final stage's
+threshold-voltage pass found nothing to swap:
+
+.. code-block:: text
+
+   coati: setup pass at SS: setup 39.9 ps, hold 21.2 ps
+   coati: hold pass at FF: setup 261.4 ps, hold 5.9 ps
+   coati: check pass at SS: setup 39.9 ps, hold 21.2 ps
+
+Its whole sign-off run (``signoff run signoff/coati_matcher.toml -j 6`` on
+that layout) passed 26 checks, gate-level simulation and equivalence among
+them, and failed two:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 317 s
+           fail port_skew/func/SS/core_clk: 0.055644 ns (at most 0.05), g_lane[0].u_lane.g_level[1].u_stage.occupied$_SDFF_PN0_/CLK at 0.3178, mean 0.2622; 1 of 398 port registers over
+   FAIL  record       11 of 15 items passed, 0 s
+           fail power_mw: 29.484, recorded as 35.801 (within 0.716)
+           fail setup_slack_ns: 0.038786, recorded as 0.08448 (within 0.02)
+
+The record check compares with the figures recorded for the partition
+before the gates, and a run with ``--record`` takes the new ones. The
+sign-off power falls from 35.8 to 29.5 mW because the SRAMs' Liberty
+charges energy on every clock edge that now reaches them only with an
+access. The port skew miss is level 1's ``occupied`` register of lane 0,
+whose synchronous reset makes it a port register of ``rst_n``. The tree
+builder balances each gate by the depth below it, and it hung that level's
+gate under two delay buffers (99 ps), which left its registers 55.6 ps
+after the mean. The partition's tree step has no balancing of gated
+branches such as the top's, and that is the fix to make before the next
+build. The partition's insertion delay in its SS view is 241.6 ps, against
+223.9 ps before the gates.

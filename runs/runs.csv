@@ -47,3 +47,6 @@ coati_matcher_grt_trial_9,coati_matcher,5_1_grt,-0.1634,-0.1634,0.0100,,,9582,d0
 coati_matcher_grt_trial_10,coati_matcher,5_1_grt,0.0005,0.0,0.0098,,,9595,6718662
 coati_matcher_grt_trial_11,coati_matcher,5_1_grt,-0.0790,-0.0790,0.0101,,,9582,4044177+
 coati_matcher_grt_trial_12,coati_matcher,5_1_grt,0.0073,0.0,0.0101,,,9609,5fe6f9f
+coati_matcher_route_trial_12,coati_matcher,5_2_route,,,,,0,,5fe6f9f
+coati_matcher_final_trial_12,coati_matcher,5_4_vt_check,0.0399,,0.0059,,,,5fe6f9f
+coati_matcher_signoff_trial_12,coati_matcher,signoff,0.0388,,0.0059,,0,18665,5fe6f9f
