@@ -797,3 +797,21 @@ after the mean. The partition's tree step has no balancing of gated
 branches such as the top's, and that is the fix to make before the next
 build. The partition's insertion delay in its SS view is 241.6 ps, against
 223.9 ps before the gates.
+
+The tree builder weighs each sink that drives a tree of its own, a clock
+gate here, by the depth of that tree, and adds delay buffers above the
+shallow ones. Every sink of the partition's tree is now a gate, so that
+weighing only moves the gates' registers apart. A trial of the tree stage
+on the same placement with ``-no_insertion_delay`` (``CTS_ARGS`` in
+``flow/coati_matcher/backend_config.mk``) gave, on estimated wires at SS:
+
+.. code-block:: text
+
+   tree builder                 delay buffers  registers' arrival, mean (min to max)  over 50 ps from the mean  tree above the gates
+   gates weighed by depth             9              309.5 ps (266.3 to 367.8)                 15                 0.265 mW a copy
+   -no_insertion_delay                0              313.8 ps (278.5 to 358.5)                  0                 0.224 mW a copy
+
+Its global route met timing after repair (worst slack 2.2 ps in the route's
+report, 18.4 ps on placement parasitics, at the credit gate's enable from
+``report_ready``). The setting is committed, and its effect on the routed
+port skew waits for the next build.

@@ -16,6 +16,11 @@ export COATI_ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export COATI_ECO_CLOCK_SLEW = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Every sink of the tree is a clock gate, so the tree builder does not
+# weigh each gate by the depth below it. Weighed, it hung delay buffers
+# over the shallow gates, and level 1's registers landed 55.6 ps after the
+# mean at sign-off.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -no_insertion_delay
 # each SRAM's own gate drives its 25 fF clock pin
 export COATI_MACRO_CLOCK_GATE = ICGx2_ASAP7_75t_R
 export COATI_FLOW_SDC = constraints/coati_matcher/func.sdc
