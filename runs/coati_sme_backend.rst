@@ -793,9 +793,7 @@ access. The port skew miss is level 1's ``occupied`` register of lane 0,
 whose synchronous reset makes it a port register of ``rst_n``. The tree
 builder balances each gate by the depth below it, and it hung that level's
 gate under two delay buffers (99 ps), which left its registers 55.6 ps
-after the mean. The partition's tree step has no balancing of gated
-branches such as the top's, and that is the fix to make before the next
-build. The partition's insertion delay in its SS view is 241.6 ps, against
+after the mean. The partition's insertion delay in its SS view is 241.6 ps, against
 223.9 ps before the gates.
 
 The tree builder weighs each sink that drives a tree of its own, a clock
