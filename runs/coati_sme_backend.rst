@@ -813,3 +813,24 @@ Its global route met timing after repair (worst slack 2.2 ps in the route's
 report, 18.4 ps on placement parasitics, at the credit gate's enable from
 ``report_ready``). The setting is committed, and its effect on the routed
 port skew waits for the next build.
+
+The top on that partition, trial through global routing
+-------------------------------------------------------
+
+The same trial folder built the top of commit 5fe6f9f on that partition's
+routed views, through global routing at six threads. The top's own RTL is
+that of commit 9ef0271, and only the partition's views differ. The tree
+step landed every partition and SRAM clock pin within 13.3 ps of its
+wanted arrival, against the partition's insertion delay of 241.6 ps:
+
+.. code-block:: text
+
+   coati: registers' mean arrival 521.9 ps after the gate balance: partition pins wanted at 280.3 ps, SRAM pins at 481.9 ps
+   coati: partition and SRAM clock pins within 13.3 ps of their wanted arrivals
+   coati: 5_1_grt wns_ps -0.7 tns_ps -0.7 hold_ps 9.5 area_um2 86877
+
+The registers' mean is 38 ps later than in the build of commit 9ef0271
+(483.7 ps), and setup misses by 0.7 ps on one endpoint after the repair
+at global routing, which the final stage's swaps are for. The partition
+views came from its tree with the gates weighed by depth, before the
+change above.

@@ -50,3 +50,5 @@ coati_matcher_grt_trial_12,coati_matcher,5_1_grt,0.0073,0.0,0.0101,,,9609,5fe6f9
 coati_matcher_route_trial_12,coati_matcher,5_2_route,,,,,0,,5fe6f9f
 coati_matcher_final_trial_12,coati_matcher,5_4_vt_check,0.0399,,0.0059,,,,5fe6f9f
 coati_matcher_signoff_trial_12,coati_matcher,signoff,0.0388,,0.0059,,0,18665,5fe6f9f
+coati_sme_cts_trial_9,coati_sme,4_cts,,,,,,,5fe6f9f
+coati_sme_grt_trial_9,coati_sme,5_1_grt,-0.0007,-0.0007,0.0095,0,,86877,5fe6f9f
