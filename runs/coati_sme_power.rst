@@ -932,6 +932,19 @@ gates, idle meets its bar, and random payload misses by 0.42 mW of 21.03.
 That is the top's tree above its gates, which runs in every cycle of random
 payload as in idle (2.5 mW of the 2.8 mW in idle is clock).
 
+A third run took the trial's own top, built on the gated partition's
+views, at clock tree synthesis with estimated wires, and the gated
+partition's final netlist with the TT SPEF of its sign-off run:
+
+.. code-block:: text
+
+   run      test                    window ns    seq mW   comb mW  clock mW  cells mW  SRAM mW*
+   full     workload                1286-2566     6.833     4.346     9.988    21.167    73.007
+   random   random_payload          1286-2566     2.184     1.882     4.961     9.027     8.142
+   idle     idle                    1526-4726     0.239     0.092     2.607     2.938     0.000
+   idle / full load: 13.9% (limit 15%) ok
+   random / full load: 42.6% (limit 40%) FAIL
+
 ``scripts/power_by_unit.py`` on the second run splits the random payload's
 5.76 mW of clock power (clock buffers, gate cells and register clock pins)
 by unit. The largest parts run in every cycle of random payload whatever
