@@ -29,9 +29,15 @@ export COATI_GATE_SINKS = 48
 # ungated registers are clocked at least this close, in ps, to their
 # clock's mean at the slow corner
 export COATI_UNGATED_WINDOW = 20
+# an ungated group early by at most this much, in ps, is delayed by small
+# buffers beside it rather than hung on a branch of its own
+export COATI_UNGATED_DELAY_REACH = 60
 # each gate's registers are clocked at least this close, in ps, to the
 # mean of all registers at the slow corner
 export COATI_GATE_WINDOW = 15
+# a gate whose enable has this much setup slack, in ps at the slow corner,
+# beyond the delay that it needs, takes that delay below it
+export COATI_GATE_ENABLE_MARGIN = 30
 # SRAM clock pins lead the registers' mean by this much, in ps, for the
 # SRAMs' 50 ps hold time; partition and SRAM pins land within their
 # tolerances of the wanted arrivals

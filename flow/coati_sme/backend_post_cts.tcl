@@ -294,20 +294,76 @@ proc gated_register_pins {} {
 # Balance the gated branches. The tree builder balances the gates with
 # delay buffers above them, coarsely, and their registers' means spread over
 # about 100 ps. A gate whose registers are more than the window before the
-# mean of all registers gets small buffers at its clock pin, beside it, as
-# many as the time it lacks calls for at about 18 ps each, all such gates at
-# once. A gate whose registers are later than the window loses such a
-# buffer if it has one, or moves one level up the tree, onto the net that
-# feeds its buffer. A level is 30 to 40 ps, so a move that overshoots the
-# window takes small buffers back at once for the time that the level's
-# buffer gave over the gate's lateness. The mean is taken once, before the
-# first round, so that the rounds close in on one arrival; four rounds at
-# most, each measured afresh.
+# mean of all registers gets small buffers, as many as the time it lacks
+# calls for at about 18 ps each, all such gates at once. They go below the
+# gate, between its output and its loads, where they are still while the
+# gate is shut, if the gate's enable keeps the margin of setup slack at the
+# slow corner once its clock comes that much earlier. Otherwise they go
+# above it, at its clock pin, beside it. Above the gates, 103 such buffers
+# drew 0.32 mW at a clock activity of 1 in every cycle of random payload and
+# idle (runs/coati_sme_power.rst). A gate whose registers are later than the
+# window loses one such buffer if it has one, below it first, or moves one
+# level up the tree, onto the net that feeds its buffer. A level is 30 to
+# 40 ps, so a move that overshoots the window takes small buffers back at
+# once for the time that the level's buffer gave over the gate's lateness.
+# The mean is taken once, before the first round, so that the rounds close
+# in on one arrival; four rounds at most, each measured afresh.
 set gate_window [setting COATI_GATE_WINDOW]
+set enable_margin [setting COATI_GATE_ENABLE_MARGIN]
 set small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+source flow/lib/clock_repair.tcl
+
+# A delay buffer below a gate, between its output and all of its loads,
+# beside the gate
+proc gate_delay_below {gate name} {
+  set inst [[block] findInst $gate]
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  buffer_loads $net $loads BUFx4_ASAP7_75t_L $name [$inst getLocation]
+}
+
+# The delay buffer right below a gate, or "" if it has none
+proc gate_below_buffer {gate} {
+  set net [[[[block] findInst $gate] findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match *_below_* [[[lindex $loads 0] getInst] getName]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  return ""
+}
+
+# Take a delay buffer below a gate out again
+proc gate_remove_below {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set branch [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$branch getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbNet_destroy $branch
+}
+
 set groups [gated_register_pins]
 estimate_parasitics -placement
 set all_mean [mean_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
+set below_count 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set early 0
@@ -321,14 +377,29 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set clock [[[block] findInst $gate] findITerm CLK]
     set location [[$clock getInst] getLocation]
-    set prefix [string map {. _ [ _ ] _ \\ {}} $gate]_delay
+    set prefix [string map {. _ [ _ ] _ \\ {}} $gate]
     if {$error < 0} {
       set count [expr {max(1, int(round(-$error / 18.0)))}]
-      for {set index 0} {$index < $count} {incr index} {
-        branch_buffer [$clock getNet] $clock $small ${prefix}_${round}_$index $location
+      set slack [get_property [get_pins $gate/ENA] slack_max]
+      if {$slack - 18.0 * $count >= $enable_margin} {
+        for {set index 0} {$index < $count} {incr index} {
+          gate_delay_below $gate ${prefix}_below_${round}_$index
+          incr below_count
+        }
+      } else {
+        for {set index 0} {$index < $count} {incr index} {
+          branch_buffer [$clock getNet] $clock $small ${prefix}_delay_${round}_$index $location
+        }
       }
       incr early
     } else {
+      set below [gate_below_buffer $gate]
+      if {$below ne ""} {
+        gate_remove_below $below
+        incr below_count -1
+        incr late
+        continue
+      }
       set driver [[$clock getNet] getFirstOutput]
       if {$driver eq "NULL"} {
         continue
@@ -346,15 +417,15 @@ for {set round 1} {$round <= 4} {incr round} {
         set count [expr {int(round(($level - $error) / 18.0))}]
         if {$level - $error > $gate_window} {
           for {set index 0} {$index < $count} {incr index} {
-            branch_buffer [$clock getNet] $clock $small ${prefix}_${round}_$index $location
+            branch_buffer [$clock getNet] $clock $small ${prefix}_delay_${round}_$index $location
           }
         }
       }
       incr late
     }
   }
-  say [format "gate balance, round %d: gated branches within %.1f ps of %.1f ps, %d early and %d late moved" \
-    $round $worst $all_mean $early $late]
+  say [format "gate balance, round %d: gated branches within %.1f ps of %.1f ps, %d early and %d late moved, %d delay buffers below gates" \
+    $round $worst $all_mean $early $late $below_count]
   if {!$early && !$late} {
     break
   }
@@ -439,8 +510,63 @@ dict for {name pins} [ungated_register_pins] {
     incr y $inst_y
   }
   set n [llength $iterms]
-  set buffer [buffer_loads [[lindex $iterms 0] getNet] $iterms [$master getName] "ungated_clock_[incr count]" \
-    [list [expr {$x / $n}] [expr {$y / $n}]]]
+  set center [list [expr {$x / $n}] [expr {$y / $n}]]
+  incr count
+
+  # A group that is early by little gets small delay buffers beside it, one
+  # at a time until it is less than half a buffer's delay early. A branch of
+  # its own costs repeaters all the way from its feed point, and 37 such
+  # repeaters drew 0.30 mW in every cycle (runs/coati_sme_power.rst).
+  if {$arrival < $mean && $mean - $arrival <= [setting COATI_UNGATED_DELAY_REACH]} {
+    set net [[lindex $iterms 0] getNet]
+    set loads $iterms
+    set index 0
+    set before [mean_arrival $clocked]
+    while {[mean_arrival $clocked] < $mean - 9.0 && $index < 8} {
+      set before [mean_arrival $clocked]
+      set buffer [buffer_loads $net $loads BUFx4_ASAP7_75t_L "ungated_delay_${count}_$index" $center]
+      set loads [list [$buffer findITerm A]]
+      incr index
+      estimate_parasitics -placement
+    }
+    # The last buffer is sized, or taken out, to land nearest the mean: one
+    # BUFx4 beside ten registers gave 42 ps.
+    if {$index} {
+      set choice ""
+      foreach size {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $clocked] - $mean)}]
+        if {$choice eq "" || $error < [lindex $choice 0]} {
+          set choice [list $error $size]
+        }
+      }
+      if {abs($before - $mean) < [lindex $choice 0]} {
+        set feed [[$buffer findITerm A] getNet]
+        set branch [[$buffer findITerm Y] getNet]
+        set below {}
+        foreach iterm [$branch getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend below $iterm
+          }
+        }
+        odb::dbInst_destroy $buffer
+        foreach iterm $below {
+          $iterm disconnect
+          $iterm connect $feed
+        }
+        odb::dbNet_destroy $branch
+        incr index -1
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+      }
+      estimate_parasitics -placement
+    }
+    say [format "%d ungated registers on %s delayed from %.1f to %.1f ps against a mean of %.1f ps by %d buffers" \
+      $n $name $arrival [mean_arrival $clocked] $mean $index]
+    continue
+  }
+  set buffer [buffer_loads [[lindex $iterms 0] getNet] $iterms [$master getName] "ungated_clock_$count" $center]
   estimate_parasitics -placement
   set input [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
   set wanted [expr {$input + $mean - [mean_arrival $clocked]}]
