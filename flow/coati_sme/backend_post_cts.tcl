@@ -360,6 +360,17 @@ proc gate_remove_below {buffer} {
   odb::dbNet_destroy $branch
 }
 
+# distance in dbu from the driver of a net to a pin
+proc feed_distance {net iterm} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
+
 set groups [gated_register_pins]
 estimate_parasitics -placement
 set all_mean [mean_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
@@ -408,6 +419,10 @@ for {set round 1} {$round <= 4} {incr round} {
       if {[string match *_delay_* [[$driver getInst] getName]]} {
         remove_branch $clock [list [$driver getInst]] $feed
       } elseif {[llength [$feed getBTerms]]} {
+        continue
+      } elseif {[feed_distance $feed $clock] > [to_dbu [setting COATI_CLOCK_PIN_REACH]]} {
+        # A gate moved up onto a driver 128 um away had 115 ps of slew at
+        # its clock pin in a trial; such a gate stays late.
         continue
       } else {
         set level [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] \
