@@ -353,11 +353,19 @@ and the balance between them was coarse.
   inputs.
 * After the tree is built, the gated branches are balanced afresh. A gate
   whose registers' mean lies more than 15 ps before the mean of all
-  registers gets small buffers at its clock pin, about 18 ps each, and one
-  whose registers are later loses such a buffer or moves one level up the
-  tree, in up to four rounds against the mean taken before the first. A
-  move up a level, 30 to 40 ps, takes small buffers back at once for what
-  it gave beyond the gate's lateness.
+  registers gets small buffers, about 18 ps each. They go below the gate,
+  between its output and its loads, where they are still while the gate is
+  shut, if the gate's enable keeps 30 ps of setup slack at the slow corner
+  once its clock comes that much earlier, and at its clock pin otherwise.
+  A gate whose registers are later loses such a buffer, below it first, or
+  moves one level up the tree if that level's driver is within 20 um of
+  it, in up to four rounds against the mean taken before the first. A move
+  up a level, 30 to 40 ps, takes small buffers back at once for what it
+  gave beyond the gate's lateness. Above the gates, such buffers run in
+  every cycle of idle and random payload: on a trial tree 103 of them drew
+  0.31 mW at a clock activity of 1, and 52 drew 0.19 mW once those of
+  gates with enable slack went below (``runs/coati_sme_power.rst``,
+  section Delays below the gates).
 * The partitions' and SRAMs' clock pins are taken off the clock net too.
   With the partitions on it, the builder delays the whole register tree to
   balance their own insertion delay, which the timing views state (about
@@ -382,9 +390,14 @@ trees. The tree builder clocks them from a register tree of its own, whose
 long leaf wires clocked the ingress's capture register from 55 ps before
 the registers' mean to 63 ps after it. After the tree is built, each group
 of them on one net whose mean lies more than 20 ps from the registers' mean
-gets a buffer beside it, hung on a branch of its own as the partitions'
-pins are, so that the group lands at the mean. Last, every register clock
-pin whose slew at the slow corner is over 70 ps gets a buffer beside it.
+is moved. A group at most 60 ps early gets small buffers beside it, one at
+a time until it is less than 9 ps early, the last sized to land nearest
+the mean. Any other group gets a buffer beside it, hung on a branch of its
+own as the partitions' pins are, so that the group lands at the mean. A
+branch runs repeaters from its feed point, and on a trial tree the 37
+repeaters of such branches drew 0.30 mW in every cycle, against 0.11 mW
+once the early groups were delayed beside them instead. Last, every register clock
+pin whose slew at the slow corner is over 60 ps gets a buffer beside it.
 A trial that gave the ungated registers a clock buffer for each patch
 before the tree, to be balanced like a gate, raised the registers' mean
 arrival by 144 ps, and was not kept (``runs/coati_sme_clock_tree.rst``).

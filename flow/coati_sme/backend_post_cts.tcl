@@ -371,6 +371,25 @@ proc feed_distance {net iterm} {
   return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 }
 
+# A gate's clock pin whose slew at the slow corner is over the limit gets a
+# buffer of its own beside it, before the balance, which then counts its
+# delay. The tree builder drove one gate from a leaf buffer 128 um away,
+# 115 ps of slew, hidden until then by the balance buffer beside the gate.
+estimate_parasitics -placement
+set slow_gates {}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && \
+      [get_property [get_pins [$inst getName]/CLK] slew_max] > [setting COATI_ECO_CLOCK_SLEW]} {
+    lappend slow_gates $inst
+  }
+}
+set count 0
+foreach inst $slow_gates {
+  set clock [$inst findITerm CLK]
+  buffer_loads [$clock getNet] [list $clock] [setting COATI_ECO_CLOCK_BUFFER] "gate_clock_[incr count]" [$inst getLocation]
+}
+say "[llength $slow_gates] clock gate pins over [setting COATI_ECO_CLOCK_SLEW] ps at the slow corner get a buffer each"
+
 set groups [gated_register_pins]
 estimate_parasitics -placement
 set all_mean [mean_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
