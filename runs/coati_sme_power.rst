@@ -1027,3 +1027,145 @@ table's -19.8 ps before swaps on trial 7. The reset registers' and the
 ingress capture's branches, 0.56 mW together, are the designed branches
 that bring ungated registers to the mean, and the trunk is the tree
 builder's own.
+
+Delays below the gates
+----------------------
+
+The top's tree above its gates was summed again, buffer by buffer, on the
+tree database of the trial top on the gated partition (the same database
+as the third run above), at TT with parasitics estimated from placement
+and a clock activity of 1, grouped by what placed each buffer:
+
+.. list-table:: Top tree above the gates by origin, trial top at clock tree synthesis (mW)
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Buffers
+     - Count
+     - Power
+   * - Tree builder's own buffers
+     - 107
+     - 1.070
+   * - Tree builder's delay buffers
+     - 42
+     - 0.306
+   * - Gate balance buffers at gates' clock pins
+     - 103
+     - 0.318
+   * - Branches of early ungated register groups
+     - 37
+     - 0.296
+   * - SRAM clock pin branches
+     - 19
+     - 0.264
+   * - Partition clock pin branches
+     - 8
+     - 0.103
+   * - Other (port buffers, dummy loads)
+     - 10
+     - 0.092
+
+The balance buffers and the ungated groups' branches, 0.61 mW, run in
+every cycle of idle and random payload whatever the gates do. Both were
+moved by the tree step (``flow/coati_sme/backend_post_cts.tcl``; the plan,
+section Clock trees):
+
+* A gate that needs delay gets it below itself, between its output and its
+  loads, where it is still while the gate is shut, if its enable keeps
+  30 ps of setup slack once its clock comes earlier by that delay. On the
+  trial top at global routing, 73 of the 88 gates with balance buffers had
+  such slack; the report merge's copies and the deep levels' gates had 1.7
+  to 10 ps and keep their buffers above.
+* An ungated register group that is early by at most 60 ps gets a sized
+  buffer beside it instead of a branch of repeaters from a feed point.
+
+Each variant ran the top's tree step alone (``flow/lib/cts_stage.tcl``
+with its repair left out, three threads, the trial top's stitched
+database), followed by the same ratio runs as above on estimated wires
+(``estimate_parasitics -placement -spef_file``, ``scripts/power_ratios.py``
+with ``--partition`` and the partition's final netlist with the TT SPEF of
+its sign-off run). The spread is ``scripts/clock_spread.py`` on the same
+database at SS.
+
+.. list-table:: Tree step variants on the trial top, estimated wires
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Variant
+     - Full load (mW)
+     - Random payload
+     - Idle
+     - Flops' spread at SS (ps)
+     - Tree above the gates (mW)
+   * - As built (``coati_sme_cts_trial_10``)
+     - 21.111
+     - 8.906 (42.2%)
+     - 2.927 (13.9%)
+     - 89.0
+     - 2.441
+   * - Balance delays below the gates (``_11``)
+     - 21.284
+     - 9.049 (42.5%)
+     - 3.051 (14.3%)
+     - 92.0
+     - 2.566
+   * - Both changes (``_13``)
+     - 20.889
+     - 8.655 (41.4%)
+     - 2.656 (12.7%)
+     - 90.8
+     - 2.163
+
+The first change alone moved 89 delay buffers below the gates and cut the
+balance buffers above them from 103 to 36 (0.31 to 0.11 mW), but the
+registers' mean moved 2 ps later, which put ten more ungated groups just
+outside their 20 ps window, and their new branches took 68 repeaters
+(0.63 mW): idle rose by 0.12 mW. With the second change those groups took
+one buffer each and their buffers drew 0.11 mW. Together, random payload
+fell by 0.25 mW and idle by 0.27 mW. The buffers below the gates cost
+about 0.02 mW on random payload, where the feeders' gates are open.
+
+A third variant also built the tree with ``-no_insertion_delay``
+(``coati_sme_cts_failed_trial_12``), which leaves out the tree builder's
+42 delay buffers. On that partition (241.6 ps of its own insertion delay) the registers' mean came
+25 ps earlier, and partition 3's clock pin could not be reached in time:
+the tree step stopped with the pin 55.3 ps late, against its 25 ps
+tolerance.
+
+The same two changes then ran on the partition of the current RTL, whose
+tree is built without insertion-delay weighting (201.9 ps of its own
+insertion delay at SS against 241.6 ps), with the stitched top and views
+of the build of commit 08a8470, its partition's final netlist and the TT
+SPEF of that partition's sign-off run, both without and with
+``-no_insertion_delay`` at the top:
+
+.. list-table:: Tree step variants on the current partition, estimated top wires
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Variant
+     - Full load (mW)
+     - Random payload
+     - Idle
+     - Flops' spread at SS (ps)
+     - Tree above the gates (mW)
+   * - Both changes, commit 24f66e1 (``coati_sme_cts_trial_14``)
+     - 20.622
+     - 8.439 (40.9%)
+     - 2.618 (12.7%)
+     - 94.3
+     - 2.121
+   * - and ``-no_insertion_delay`` (``coati_sme_cts_trial_15``)
+     - 20.534
+     - 8.360 (40.7%)
+     - 2.553 (12.4%)
+     - 97.3
+     - 2.073
+
+Without the tree builder's delay buffers the partition pins were reached
+within 16.8 ps, but the ungated registers' leaves then lay 50 to 80 ps
+before the registers' mean, and twelve of their groups took branches of
+repeaters (48 buffers, 0.32 mW, against 14 and 0.13 mW): the tree above the
+gates fell by only 0.05 mW, and the build kept the builder's weighting.
+Random payload misses its limit by 0.19 mW of 20.62 here; on the last
+comparison, estimated wires read about 0.4 points over extracted ones.

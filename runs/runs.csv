@@ -52,3 +52,16 @@ coati_matcher_final_trial_12,coati_matcher,5_4_vt_check,0.0399,,0.0059,,,,5fe6f9
 coati_matcher_signoff_trial_12,coati_matcher,signoff,0.0388,,0.0059,,0,18665,5fe6f9f
 coati_sme_cts_trial_9,coati_sme,4_cts,,,,,,,5fe6f9f
 coati_sme_grt_trial_9,coati_sme,5_1_grt,-0.0007,-0.0007,0.0095,0,,86877,5fe6f9f
+coati_matcher_grt_rel_08a8470,coati_matcher,5_1_grt,0.0065,,0.0100,0,,,08a8470
+coati_matcher_route_rel_08a8470,coati_matcher,5_2_route,,,,,0,,08a8470
+coati_matcher_final_rel_08a8470,coati_matcher,5_4_vt_check,0.0305,,0.0079,,,,08a8470
+coati_matcher_signoff_rel_08a8470,coati_matcher,signoff,0.0285,,0.0079,,0,18665,08a8470
+coati_sme_cts_trial_10,coati_sme,4_1_cts,,,,,,,08a8470
+coati_sme_cts_trial_11,coati_sme,4_1_cts,,,,,,,08a8470+
+coati_sme_cts_failed_trial_12,coati_sme,4_1_cts,,,,,,,08a8470+
+coati_sme_cts_trial_13,coati_sme,4_1_cts,,,,,,,08a8470+
+coati_sme_cts_stopped_3,coati_sme,4_1_cts,,,,,,,08a8470
+coati_sme_cts_rel_24f66e1,coati_sme,4_cts,0.0001,,0.0100,,,,24f66e1
+coati_sme_grt_stopped_3,coati_sme,5_1_grt,,,,,,,24f66e1
+coati_sme_cts_trial_14,coati_sme,4_1_cts,,,,,,,24f66e1
+coati_sme_cts_trial_15,coati_sme,4_1_cts,,,,,,,24f66e1+

@@ -1,17 +1,17 @@
 name,figure,value
 coati_matcher,bench_cycles,2500
-coati_matcher,cell_area_um2,1749.79
-coati_matcher,core_area_um2,18327.9
-coati_matcher,die_area_um2,18639.2
+coati_matcher,cell_area_um2,1778.93
+coati_matcher,core_area_um2,18353.7
+coati_matcher,die_area_um2,18665.3
 coati_matcher,excepted_endpoints,0
 coati_matcher,exceptions,4
-coati_matcher,hold_slack_ns,0.006472
+coati_matcher,hold_slack_ns,0.007875
 coati_matcher,period_ns,1
-coati_matcher,power_mw,35.8013
-coati_matcher,setup_slack_ns,0.08448
-coati_matcher,synth_cells,9769
-coati_matcher,timed_endpoints,11888
-coati_matcher,wire_length_um,116820
+coati_matcher,power_mw,29.4339
+coati_matcher,setup_slack_ns,0.028487
+coati_matcher,synth_cells,9810
+coati_matcher,timed_endpoints,11918
+coati_matcher,wire_length_um,118901
 coati_sme,bench_active_end_ns,2725.5
 coati_sme,bench_active_start_ns,1126.5
 coati_sme,bench_bytes_per_cycle,8
