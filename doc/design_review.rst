@@ -277,12 +277,16 @@ stays in ``signoff/pending``.
      - Power broken down by unit; changes A to H and J (commit a15ab9a);
        a gate at each partition's clock port, a gate for each SRAM and for
        the lane credit registers (commits d051b7c, 6718662, 5fe6f9f),
-       proved by ``make check-clock-enables``.
+       proved by ``make check-clock-enables``; the top's tree step puts
+       balance delays below the gates and delays early ungated registers
+       beside them (commits 9a77a9e, 24f66e1).
      - ``make power-by-unit`` and ``scripts/power_ratios.py`` on trial 7's
-       final netlists (44.8% random payload, 22.6% idle) and on partition
-       trials after clock tree synthesis (``runs/coati_sme_power.rst``);
-       ``make power-ratios`` on final netlists of the current RTL, not yet
-       run
+       final netlists (44.8% random payload, 22.6% idle), on partition
+       trials after clock tree synthesis, and on the current partition's
+       final netlist under tree-step variants of the top (40.9% and 12.7%,
+       ``runs/coati_sme_power.rst``, section Delays below the gates);
+       ``make power-ratios`` on final netlists of both levels of the
+       current RTL, not yet run
    * - S-10
      - One reset flop drives all four partitions across the band.
      - Minor

@@ -241,7 +241,7 @@ Top and partitions, ``core_clk`` flops             468 to 676           same run
 Top, ``egress_clk`` flops                          155 to 167           same run
 Top, ``core_clk`` flops, estimated wires           476.1 to 608.6,      build on commit 03927a1 at global routing,
                                                    mean 542.1           ``runs/coati_sme_backend.rst``
-Partition alone, insertion delay and skew          229, 37              partition's fifth sign-off run, layout of commit 3f3093c
+Partition alone, insertion delay and skew          265, 60              partition's sign-off run in the build of commit 08a8470
 =================================================  ===================  =========================================================
 
 Port timing
@@ -353,13 +353,16 @@ Standard cells, engine                     20.86        9.35 (44.8%)     4.72 (2
                                                                                         (``runs/coati_sme_power.rst``)
 Standard cells, engine, current            21.03        8.83 (42.0%)     2.84 (13.5%)   ``scripts/power_ratios.py`` at global routing with estimated
 partition, estimated wires                                                              wires, top of commit 9ef0271 (same record)
+Standard cells, engine, current            20.62        8.44 (40.9%)     2.62 (12.7%)   ``scripts/power_ratios.py`` with the partition's final netlist
+partition's final netlist, top's tree                                                   and TT SPEF of the build of commit 08a8470, top after its tree
+of commit 24f66e1, estimated top wires                                                  step (same record, section Delays below the gates)
 SRAMs, engine (estimate)                   73.0         8.1              0              same run (``README.rst``)
 Standard cells, synthesized netlists       8.18         36.3%            6.2%           ``scripts/power_ratios.py --partition`` on commit a15ab9a,
                                                                                         no parasitics or clock trees (``doc/plan.rst``, RTL freeze)
 Sign-off power of the top (estimate)       242.3                                        first whole sign-off run, layout of commit 1c90472, each
                                                                                         partition at its run's 52.9 mW
-Sign-off power of a partition (estimate)   35.9, of it                                  partition's fifth sign-off run, layout of commit 3f3093c
-                                           33.9 SRAMs
+Sign-off power of a partition (estimate)   29.4, of it                                  partition's sign-off run in the build of commit 08a8470
+                                           27.7 SRAMs
 =========================================  ===========  ===============  =============  ==============================================================
 
 The SRAMs' clocks also run in idle. Their Liberty charges 1.345 pJ on every
@@ -370,8 +373,8 @@ Power).
 ==============================================  ================================  ======  ===========================================================
 Static drop (estimates)                         Worst drop                        Limit   Run
 ==============================================  ================================  ======  ===========================================================
-Partition, sign-off, full load                  0.135% (0.94 mV), worst rail      0.4%    fifth run, layout of commit 3f3093c
-                                                                                          (``runs/coati_matcher_signoff.rst``)
+Partition, sign-off, full load                  0.125% (0.87 mV), worst rail      0.4%    partition's sign-off run in the build of commit 08a8470
+                                                                                          (``runs/coati_sme_backend.rst``)
 Top, sign-off, full load, resized grid          VDD 1.23% (8.64 mV),              2.0%    sign-off's ir check on trial 7's routed top
                                                 VSS 1.06% (7.45 mV)                       (``runs/coati_sme_backend.rst``)
 Top, sign-off, full load, at the partitions     VDD 4.44% (31.1 mV),              2.0%    first whole run, layout of commit 1c90472
@@ -396,15 +399,16 @@ Known limits and open items
 
 The items of ``signoff/pending`` come first.
 
-* Power ratios. Random payload draws 44.8% of full load's standard-cell
-  power against 40%, and idle 22.6% against 15%, on trial 7's final
-  netlists, whose partitions had no gate at their clock port. Each
-  partition is now clocked through a gate at its port that shuts its whole
-  tree while it holds nothing, and each SRAM through a gate of its own.
-  At global routing with estimated wires this gives 13.5% in idle and
-  42.0% on random payload, not yet measured on final netlists of both
-  levels. What is left on random payload is the top's tree above its
-  gates.
+* Power ratios. Random payload draws 40.9% of full load's standard-cell
+  power against 40%, and idle 12.7% against 15%, with the current
+  partition's final netlist and extracted wires under the top after its
+  tree step on estimated wires (``runs/coati_sme_power.rst``, section
+  Delays below the gates). Each partition is clocked through a gate at its
+  port that shuts its whole tree while it holds nothing, each SRAM through
+  a gate of its own, and the top's tree keeps its balance delays below the
+  gates where the enables allow. What is left on random payload is the
+  top's tree above its gates, which runs in every cycle. Not yet measured
+  on final netlists of both levels.
 * Top slack. The last whole sign-off run missed setup by 68.8 ps at SS on
   the level 6 SRAM's address, whose clock pin had 289 ps of slew, and hold
   by 21.7 ps from ``scan_in[8]`` to chain 8's first flop. The tree step now

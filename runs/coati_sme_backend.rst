@@ -834,3 +834,72 @@ The registers' mean is 38 ps later than in the build of commit 9ef0271
 at global routing, which the final stage's swaps are for. The partition
 views came from its tree with the gates weighed by depth, before the
 change above.
+
+Build of commit 08a8470 in a fresh folder
+-----------------------------------------
+
+``make -j2 -k signoff SIGNOFF_FLAGS=--record`` started on a clone of
+commit 08a8470 with ``build/`` a new folder under ``/var/cache``. The
+partition's final layout was written 1 h 8 min after the start, of which
+detailed routing took 52 min at eight threads with no marker left. The
+final stage's threshold-voltage passes found nothing to swap:
+
+.. code-block:: text
+
+   coati: setup pass at SS: setup 30.5 ps, hold 26.6 ps
+   coati: hold pass at FF: setup 271.9 ps, hold 7.9 ps
+   coati: check pass at SS: setup 30.5 ps, hold 26.6 ps
+
+The make was stopped three times to take in the top's tree-step changes
+of commits 9a77a9e, 24f66e1 and 44d437f (Engine top power by unit, section
+Delays below the gates): at the start of the top's tree step on commits
+08a8470 and 7ef16ff, and at the start of the top's detailed routing on
+commit 24f66e1, whose global route had met hold (+10.0 ps) with setup
+-0.9 ps on one pattern-table SRAM address input and no overflow. That
+router's process outlived the stop of its make and ran for an hour beside
+the next make's tree step, at 14 threads, until it was found and stopped
+before it wrote anything. Each new make ran on a pull of the next commit in the same
+folder, and the stamps found every partition stage and the top's stages
+through scan stitching current, since their inputs are unchanged between
+those commits. The last make, on commit 44d437f, ran only the top's
+targets (``make -j2 -k coati_sme-signoff handoff own-checks
+SIGNOFF_FLAGS=--record``), since the partition's whole sign-off run had
+passed in the third, on commit 24f66e1:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 78 s
+   PASS  ir           2 of 2 items passed, 454 s
+   PASS  drc          3 of 3 items passed, 561 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS coati_matcher: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, now in ``runs/signoff.csv``: setup +28.5 ps at SS, hold
++7.9 ps at FF (+16.4 at TT, +26.6 at SS), port registers within 27.0 ps of
+their mean (55.6 ps on the trial of commit 5fe6f9f, whose tree builder had
+weighed the gates by their depth), clock skew 59.9 ps, insertion 265 ps at
+SS, drop 0.125% (0.87 mV), 29.4 mW, die 18,665 um2 (the locked goal is
+17,900 to 18,700). The power falls from 35.8 mW before the gates because
+the SRAMs' Liberty charges energy on every clock edge, which now reaches
+them only with an access. Scan shift (chains of 1,228 and 1,185 flops) and
+the four-state check passed, and ``scripts/vt_share.py`` counts 5.9% SLVT
+among 11,413 logic cells.
+
+The top's tree step on commit 24f66e1 left one gate's clock pin with
+115.3 ps of slew at SS: the tree builder drives
+``g_column[0].g_lane[0].u_feeder.g_slot[1].u_slot_gate.u_icg_copy_2`` from
+a leaf buffer 128 um away, which earlier builds hid behind the balance
+buffer that stood beside the gate. Commit 44d437f gives such a gate a
+buffer of its own before the balance; the tree step then buffered four
+gates, and the largest gate clock slew at SS fell to 53.9 ps
+(``scripts/clock_spread.py`` on the tree database). The top's tree after
+its repair:
+
+.. code-block:: text
+
+   coati: registers' mean arrival 519.3 ps after the gate balance: partition pins wanted at 317.4 ps, SRAM pins at 479.3 ps
+   coati: partition and SRAM clock pins within 12.3 ps of their wanted arrivals
+   worst slack max 0.1
+   worst slack min 10.0
+   8303 top flops from 493.2 to 588.2 ps, spread 95.0 ps, mean 528.8 ps

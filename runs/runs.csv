@@ -62,6 +62,7 @@ coati_sme_cts_failed_trial_12,coati_sme,4_1_cts,,,,,,,08a8470+
 coati_sme_cts_trial_13,coati_sme,4_1_cts,,,,,,,08a8470+
 coati_sme_cts_stopped_3,coati_sme,4_1_cts,,,,,,,08a8470
 coati_sme_cts_rel_24f66e1,coati_sme,4_cts,0.0001,,0.0100,,,,24f66e1
-coati_sme_grt_stopped_3,coati_sme,5_1_grt,,,,,,,24f66e1
+coati_sme_grt_rel_24f66e1,coati_sme,5_1_grt,-0.0009,-0.0009,0.0100,0,,86707,24f66e1
+coati_sme_route_stopped_3,coati_sme,5_2_route,,,,,,,24f66e1
 coati_sme_cts_trial_14,coati_sme,4_1_cts,,,,,,,24f66e1
 coati_sme_cts_trial_15,coati_sme,4_1_cts,,,,,,,24f66e1+
