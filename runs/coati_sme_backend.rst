@@ -903,3 +903,18 @@ its repair:
    worst slack max 0.1
    worst slack min 10.0
    8303 top flops from 493.2 to 588.2 ps, spread 95.0 ps, mean 528.8 ps
+
+Its global route, 13 min at eight threads, had no overflow and missed
+setup on two pattern-table SRAM address inputs, as the builds before it
+did at this stage:
+
+.. code-block:: text
+
+   5_1_grt wns_ps -4.3 tns_ps -5.1 hold_ps 10.0 area_um2 86720
+   Total          9665419        589057            6.09%             0 /  0 /  0
+   u_report_merge.u_pattern_table.u_ram/addr_in[3] (fakeram7_2048x39) 1417.1 1421.4   -4.3 (VIOLATED)
+   u_report_merge.u_pattern_table.u_ram/addr_in[9] (fakeram7_2048x39) 1417.1 1417.9   -0.8 (VIOLATED)
+
+The final stage's threshold-voltage swaps bring setup at SS to its 10 ps
+target where they can; on trial 7 they took this path from -19.8 to
++6.4 ps.
