@@ -904,7 +904,8 @@ its repair:
    worst slack min 10.0
    8303 top flops from 493.2 to 588.2 ps, spread 95.0 ps, mean 528.8 ps
 
-Its global route, 13 min at eight threads, had no overflow and missed
+Its global route, 18 min at eight threads (part of it beside the stray
+router), had no overflow and missed
 setup on two pattern-table SRAM address inputs, as the builds before it
 did at this stage:
 
