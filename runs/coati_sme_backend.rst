@@ -919,3 +919,29 @@ did at this stage:
 The final stage's threshold-voltage swaps bring setup at SS to its 10 ps
 target where they can; on trial 7 they took this path from -19.8 to
 +6.4 ps.
+
+``scripts/clock_spread.py`` on that global-route database (SS, wires
+estimated from placement) gives the spread and the hold buffers by what
+they serve:
+
+.. code-block:: text
+
+   8303 top flops from 493.2 to 588.2 ps, spread 95.0 ps, mean 528.8 ps
+   each end  spread  min    max    left out
+   0         95.0    493.2  588.2  -
+   1         61.3    498.5  559.8  ungated, u_handoff_arbiter.u_gate.u_icg_copy_102
+   Hold buffers (hold<N>) by the endpoint classes behind them: 1326 in all
+   top flops (D)                     984          946
+   scan (SI, SE, partition scan_in)  295          256
+   SRAM inputs                       92           42
+
+The gated branches lie within 30 ps of the mean. The ends of the spread
+are the ungated registers (116 flops from 493.2 to 529.5 ps, each group
+within its 20 ps window or delayed to it) and one copy of the arbiter's
+gate, and the egress FIFO's storage gates are the latest branches
+(+25.6 to +30.3 ps): they sit below three of the tree builder's delay
+buffers, and the balance left them late, since moving them up a level
+would have hung them on a driver more than 20 um away. Most hold buffers
+serve flop-to-flop paths between branches at the two ends, so the 50 ps
+aim and an order of magnitude fewer hold buffers are both missed by this
+tree.
