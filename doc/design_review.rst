@@ -213,7 +213,9 @@ stays in ``signoff/pending``.
      - ``make clock-spread`` (``runs/coati_sme_clock_tree.rst``); the build
        on commit 03927a1 to global routing (``runs/coati_sme_backend.rst``):
        partition pins within 9 ps, the spread 132.5 ps and 2,758 hold
-       buffers, both still open
+       buffers; the build of commit 08a8470 with the tree step of commit
+       44d437f at global routing: partition and SRAM pins within 12.3 ps,
+       the spread 95.0 ps and 1,326 hold buffers, both still open
    * - S-2
      - The level 6 SRAM's address misses setup by 68.8 ps through 12 hold
        buffers, since its clock pin is late with 289 ps of slew.
