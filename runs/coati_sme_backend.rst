@@ -945,3 +945,26 @@ would have hung them on a driver more than 20 um away. Most hold buffers
 serve flop-to-flop paths between branches at the two ends, so the 50 ps
 aim and an order of magnitude fewer hold buffers are both missed by this
 tree.
+
+The top's detailed routing started at fourteen threads 24 min after the
+tree step's database was written. Its first three passes took 38.5, 48.0
+and 26.7 min (7 h 7 min, 9 h 21 min and 4 h 43 min of processor time) and
+left 11,605, 1,272 and 607 markers. M2 holds most of them, as
+end-of-line keep-outs and rechecks, then M3's spacing:
+
+.. code-block:: text
+
+   after the third pass
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     23      0     15      0      3      0
+   EOL                  0     25      0      0      8      0      1      0      0
+   Metal Spacing        1     16     80      0     17      0     11      0      1
+   Recheck              4    118     73      0      5      0      0      0      0
+   Short                0     13      8      0      7      0      0      0      0
+   eolKeepOut           0    135      9      0     31      0      3      0      0
+
+The routing was still in its fourth pass when this record was written, and
+the session's end stops it; the top's final stage, its sign-off run, the
+hand-off views and the project's own checks of this build did not run. The
+stamps keep every stage up to global routing, so a later make in the same
+folder starts again at detailed routing.
