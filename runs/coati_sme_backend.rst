@@ -963,8 +963,8 @@ end-of-line keep-outs and rechecks, then M3's spacing:
    Short                0     13      8      0      7      0      0      0      0
    eolKeepOut           0    135      9      0     31      0      3      0      0
 
-The routing was still in its fourth pass when this record was written, and
-the session's end stops it; the top's final stage, its sign-off run, the
-hand-off views and the project's own checks of this build did not run. The
+The routing was stopped in its fourth pass, so the top's final stage, its
+sign-off run, the hand-off views and the project's own checks of this
+build did not run. The
 stamps keep every stage up to global routing, so a later make in the same
 folder starts again at detailed routing.
