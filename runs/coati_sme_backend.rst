@@ -947,10 +947,11 @@ aim and an order of magnitude fewer hold buffers are both missed by this
 tree.
 
 The top's detailed routing started at fourteen threads 24 min after the
-tree step's database was written. Its first three passes took 38.5, 48.0
-and 26.7 min (7 h 7 min, 9 h 21 min and 4 h 43 min of processor time) and
-left 11,605, 1,272 and 607 markers. M2 holds most of them, as
-end-of-line keep-outs and rechecks, then M3's spacing:
+tree step's database was written and ended after 2 h 15 min with no
+marker left. Its first three passes took 38.5, 48.0 and 26.7 min (7 h
+7 min, 9 h 21 min and 4 h 43 min of processor time) and left 11,605, 1,272
+and 607 markers; two more passes took them to 12 and 0. M2 holds most of
+them, as end-of-line keep-outs and rechecks, then M3's spacing:
 
 .. code-block:: text
 
@@ -963,8 +964,17 @@ end-of-line keep-outs and rechecks, then M3's spacing:
    Short                0     13      8      0      7      0      0      0      0
    eolKeepOut           0    135      9      0     31      0      3      0      0
 
-The routing was stopped in its fourth pass, so the top's final stage, its
-sign-off run, the hand-off views and the project's own checks of this
-build did not run. The
-stamps keep every stage up to global routing, so a later make in the same
-folder starts again at detailed routing.
+On the routed top with extracted wires, one corner a session, the final
+stage's threshold-voltage passes found setup at -36.6 ps at SS, on a path
+inside the report merge, and nine swaps brought it to +2.3 ps, short of
+their 10 ps target where no cell was left to swap on the pattern table's
+address path:
+
+.. code-block:: text
+
+   coati: setup pass at SS: setup -36.6 ps, hold 22.9 ps
+   coati: setup -36.6 ps, u_report_merge.head_valid[1]$_SDFFE_PP0P_/QN to u_report_merge.stage_offset[0]$_DFFE_PP_/D
+   coati: u_report_merge.u_pattern_table.u_ram/addr_in[10]: no cell left to swap on its worst path
+   coati: hold pass at FF: setup 231.0 ps, hold 3.8 ps
+   coati: 9 swaps made in 5_route_eco.odb
+   coati: check pass at SS: setup 2.3 ps, hold 22.9 ps
