@@ -69,3 +69,4 @@ coati_sme_cts_trial_15,coati_sme,4_1_cts,,,,,,,24f66e1+
 coati_sme_grt_rel_44d437f,coati_sme,5_1_grt,-0.0043,-0.0051,0.0100,0,,86720,44d437f
 coati_sme_route_rel_44d437f,coati_sme,5_2_route,,,,,0,,44d437f
 coati_sme_final_rel_44d437f,coati_sme,5_4_vt_check,0.0023,,0.0038,,,,44d437f
+coati_sme_signoff_partial_44d437f,coati_sme,signoff,0.0023,,0.0038,,,,44d437f
