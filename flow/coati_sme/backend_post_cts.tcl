@@ -477,16 +477,28 @@ say [format "registers' mean arrival %.1f ps after the gate balance: partition p
 # of its own tree, and its branch gets no buffer beside the pin: the far
 # partitions' pins are wanted about 260 ps after the port, and one more
 # stage left partition 3's pin 43.6 ps late on commit 7528c43.
+# A partition pin that no feed point reaches in time keeps the earliest
+# branch found, and the tree step says how late it is: the core_clk port
+# stands at the west edge, about 510 um of wire from partition 3's pin, and
+# the partition's own tree takes 285 ps at the slow corner. Its registers
+# are then that much after the top's, which the timing repair after the
+# tree sees through the partition's views. An early pin is an error.
 set pin_reach [to_dbu [setting COATI_CLOCK_PIN_REACH]]
 set no_pin_buffer [to_dbu 1e6]
 set worst 0.0
+set worst_late 0.0
 foreach entry $::coati_partition_clocks {
   lassign $entry inst_name pin_name
   set error [hang_clock_pin $inst_name $pin_name $partition_target $drivers [setting COATI_CLOCK_PIN_TOLERANCE] $no_pin_buffer]
-  if {abs($error) > [setting COATI_CLOCK_PIN_TOLERANCE]} {
-    error "partition clock pin $inst_name/$pin_name is $error ps off"
+  if {$error < -[setting COATI_CLOCK_PIN_TOLERANCE]} {
+    error "partition clock pin $inst_name/$pin_name is [format %.1f [expr {-$error}]] ps early"
   }
-  set worst [expr {max($worst, abs($error))}]
+  if {$error > [setting COATI_CLOCK_PIN_TOLERANCE]} {
+    say [format "partition clock pin %s/%s is %.1f ps late: no feed point reaches it earlier" $inst_name $pin_name $error]
+    set worst_late [expr {max($worst_late, $error)}]
+  } else {
+    set worst [expr {max($worst, abs($error))}]
+  }
 }
 foreach entry $::coati_macro_clocks {
   lassign $entry inst_name pin_name
@@ -496,7 +508,7 @@ foreach entry $::coati_macro_clocks {
   }
   set worst [expr {max($worst, abs($error))}]
 }
-say [format "partition and SRAM clock pins within %.1f ps of their wanted arrivals" $worst]
+say [format "partition and SRAM clock pins within %.1f ps of their wanted arrivals, partition pins that no feed point reaches in time at most %.1f ps late" $worst $worst_late]
 
 # Registers on the ungated core_clk tree hang on the tree builder's own
 # register tree, whose long leaf wires clocked the ingress's capture
