@@ -35,9 +35,14 @@ File (LEVEL is the level)       Content and use
 ==============================  ==============================================================
 
 Each Liberty view is written by ``write_timing_model`` in a separate
-OpenROAD session (``flow/lib/views.tcl``), because with several corners
-loaded every view would get the slow corner's clock-to-output. The session
-extracts the routed wires first and then reads
+OpenROAD session (``flow/lib/routed_views.tcl``), because with several
+corners loaded every view would get the slow corner's clock-to-output. The
+session extracts the routed wires, writes them to a SPEF and reads that
+back, and stops if a loaded driver is left without parasitics: the timer
+does not use parasitics that ``extract_parasitics`` leaves in the session,
+and views written that way before commit 1a6a3f8 timed every net as a bare
+pin load (at SS, the partition's tree 202 ps against 285 ps and its
+``report_valid[1]`` output 329 ps after the clock pin against 466 ps). It then reads
 ``constraints/LEVEL/views.sdc``. Those are the functional constraints with
 ``scan_en`` and ``test_mode`` held at 0, except that the clock ports get no
 driving cell. The model would otherwise count that cell into each arc,
@@ -268,8 +273,8 @@ Ports in ``func`` (``ports.sdc``, ``crossings.sdc``)   Clock         Input max, 
 ``scan_en``, ``test_mode``                             core_clk      500, 0
 ``scan_in[8:0]``                                       core_clk      50, 0
 ``scan_in[9]``                                         egress_clk    50, 0
-``scan_out[8:0]``                                      core_clk                       500, 0
-``scan_out[9]``                                        egress_clk                     500, 0
+``scan_out[8:0]``                                      core_clk                       50, 0
+``scan_out[9]``                                        egress_clk                     50, 0
 =====================================================  ============  ===============  ===============
 
 An input budget is the time that your logic and wires may take after the
@@ -279,7 +284,10 @@ are asynchronous their paths are bounded to one period of their clock by
 ``set_max_delay`` (1,000 ps and 1,250 ps), with no hold check. ``scan_in``
 gets only 50 ps because its long wires to the far partitions take most of
 the cycle. That holds only while your chip keeps ``scan_in`` still in
-functional operation.
+functional operation. ``scan_out`` gets 50 ps for the same reason: partition 3's chains cross
+the die to the west edge, and in functional operation nothing samples
+``scan_out``. The layouts recorded up to the build of commit af6155e were
+built and signed off with 500 ps there.
 
 In ``scan_shift`` (``scan_shift.sdc``) both clocks have a 10 ns period, and
 ``scan_en`` and ``test_mode`` are held at 1. Every port gets 5,000 ps of
