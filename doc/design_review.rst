@@ -308,3 +308,18 @@ stays in ``signoff/pending``.
      - Both levels' stitched databases byte-identical to the earlier ones;
        after commit 07a1785 the partition's chains on a trial's placement
        are the same as before it
+   * - S-13
+     - The partition's routed timing views were timed without their wires.
+       The top's sign-off passed slack on them, while flat timing of the
+       same layouts missed setup by 148 ps from partition 3's
+       ``report_valid`` and hold by 6.4 ps into it.
+     - Serious
+     - ``flow/lib/routed_views.tcl`` writes the extracted wires to a SPEF
+       and reads them back before the views are written, and stops if a
+       loaded driver has no parasitics (commit 1a6a3f8). The top is built
+       again from its tree step on the new views.
+     - ``make flat-timing`` on the final layouts of the build of commit
+       08a8470 (setup -148.0 ps at SS; ``runs/coati_sme_backend.rst``,
+       section Partition views on extracted wires); the views' check failed
+       on a run with the read-back taken out (11,710 loaded drivers
+       without parasitics)

@@ -368,8 +368,9 @@ and the balance between them was coarse.
   section Delays below the gates).
 * The partitions' and SRAMs' clock pins are taken off the clock net too.
   With the partitions on it, the builder delays the whole register tree to
-  balance their own insertion delay, which the timing views state (about
-  200 ps at the slow corner).
+  balance their own insertion delay, which the timing views state (285 ps
+  at the slow corner in the routed partition's view; views written before
+  commit 1a6a3f8 stated 202 ps, having been timed without their wires).
 * After the tree is built, each partition pin gets a branch of its own whose
   arrival is the top registers' mean less the partition's own insertion
   delay, so that the partition's registers are clocked with the top's. Each
@@ -381,8 +382,14 @@ and the balance between them was coarse.
   long wire to the pin. Small buffers beside the pin then make up the
   rest, and the last, a BUFx4 to BUFx12, is sized to land nearest the
   wanted arrival. The step measures every branch and stops the
-  flow if a partition pin is more than 25 ps or an SRAM pin more than 20 ps
-  off.
+  flow if a partition pin is more than 25 ps early or an SRAM pin more
+  than 20 ps off. A partition pin that no feed point reaches in time keeps
+  the earliest branch found, and the step says how late it is: the
+  ``core_clk`` port stands at the west edge, about 510 um of wire from
+  partition 3's pin, and the partition's own tree takes 285 ps at the slow
+  corner, so that pin comes about 60 ps late on estimated wires. Its
+  registers are then clocked that much after the top's, which the timing
+  repair after the tree sees through the partition's views.
 
 The ingress's capture register, its ``s_axis_tready`` register, the reset
 registers and the synchronizers are the only registers on the ungated

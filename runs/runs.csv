@@ -70,3 +70,8 @@ coati_sme_grt_rel_44d437f,coati_sme,5_1_grt,-0.0043,-0.0051,0.0100,0,,86720,44d4
 coati_sme_route_rel_44d437f,coati_sme,5_2_route,,,,,0,,44d437f
 coati_sme_final_rel_44d437f,coati_sme,5_4_vt_check,0.0023,,0.0038,,,,44d437f
 coati_sme_signoff_partial_44d437f,coati_sme,signoff,0.0023,,0.0038,,,,44d437f
+coati_sme_signoff_rel_44d437f,coati_sme,signoff,0.0023,,0.0038,,0,160876,44d437f
+coati_sme_flat_timing_rel_44d437f,coati_sme,flat_timing,-0.1480,,-0.0064,,,,44d437f
+coati_sme_cts_failed_1a6a3f8,coati_sme,4_1_cts,,,,,,,1a6a3f8
+coati_sme_cts_af6155e,coati_sme,4_1_cts,-0.0861,,0.0100,,,,af6155e
+coati_sme_grt_af6155e,coati_sme,5_1_grt,-0.0834,-0.1318,0.0096,0,,86747,af6155e
