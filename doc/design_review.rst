@@ -314,9 +314,10 @@ stays in ``signoff/pending``.
        same layouts missed setup by 148 ps from partition 3's
        ``report_valid`` and hold by 6.4 ps into it.
      - Serious
-     - ``flow/lib/routed_views.tcl`` writes the extracted wires to a SPEF
-       and reads them back before the views are written, and stops if a
-       loaded driver has no parasitics (commit 1a6a3f8). The top is built
+     - The routed views' session writes the extracted wires to a SPEF and
+       reads them back before the views are written, and stops if a loaded
+       driver has no parasitics (commit 1a6a3f8, ``flow/lib/views.tcl``
+       from the commit after af6155e). The top is built
        again from its tree step on the new views.
      - ``make flat-timing`` on the final layouts of the build of commit
        08a8470 (setup -148.0 ps at SS; ``runs/coati_sme_backend.rst``,

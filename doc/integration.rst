@@ -35,7 +35,7 @@ File (LEVEL is the level)       Content and use
 ==============================  ==============================================================
 
 Each Liberty view is written by ``write_timing_model`` in a separate
-OpenROAD session (``flow/lib/routed_views.tcl``), because with several
+OpenROAD session (``flow/lib/views.tcl``), because with several
 corners loaded every view would get the slow corner's clock-to-output. The
 session extracts the routed wires, writes them to a SPEF and reads that
 back, and stops if a loaded driver is left without parasitics: the timer

@@ -88,7 +88,7 @@ VIEW_ARGS = COATI_VIEWS=$(VIEWS) COATI_VIEW_STAGE=3_place
 .PHONY: coati_matcher-views
 coati_matcher-views: coati_matcher-place
 	$(STAMP) --stamp $(call stamp,coati_matcher,views) \
-	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/coati_matcher/config.mk \
+	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/lib/parasitics.tcl flow/coati_matcher/config.mk \
 	  --setting $(FLOW_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,place) \
 	  --output $(VIEWS)/coati_matcher.lef $(VIEWS)/coati_matcher_SS.lib $(VIEWS)/coati_matcher_TT.lib $(VIEWS)/coati_matcher_FF.lib \

@@ -93,16 +93,16 @@ ROUTED_VIEW_ARGS = COATI_VIEWS=$(CURDIR)/$(VIEWS) COATI_VIEW_STAGE=6_final
 .PHONY: coati_matcher-routed-views
 coati_matcher-routed-views: coati_matcher-final coati_matcher-views
 	$(STAMP) --stamp $(call stamp,coati_matcher,routed_views) \
-	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/routed_views.tcl \
+	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/lib/parasitics.tcl \
 	    $(BACKEND_CONFIG) flow/coati_matcher/config.mk \
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,final) $(call stamp,coati_matcher,views) \
 	  --output $(VIEWS)/coati_matcher.lef $(VIEWS)/coati_matcher_SS.lib $(VIEWS)/coati_matcher_TT.lib \
 	    $(VIEWS)/coati_matcher_FF.lib $(VIEWS)/coati_matcher.gds \
 	  -- sh -c "mkdir -p $(VIEWS) && \
-	    $(call backend_run,flow/lib/routed_views.tcl,views_routed_SS) COATI_VIEW_CORNER=SS $(ROUTED_VIEW_ARGS) && \
-	    $(call backend_run,flow/lib/routed_views.tcl,views_routed_TT) COATI_VIEW_CORNER=TT $(ROUTED_VIEW_ARGS) && \
-	    $(call backend_run,flow/lib/routed_views.tcl,views_routed_FF) COATI_VIEW_CORNER=FF $(ROUTED_VIEW_ARGS) && \
+	    $(call backend_run,flow/lib/views.tcl,views_routed_SS) COATI_VIEW_CORNER=SS $(ROUTED_VIEW_ARGS) && \
+	    $(call backend_run,flow/lib/views.tcl,views_routed_TT) COATI_VIEW_CORNER=TT $(ROUTED_VIEW_ARGS) && \
+	    $(call backend_run,flow/lib/views.tcl,views_routed_FF) COATI_VIEW_CORNER=FF $(ROUTED_VIEW_ARGS) && \
 	    cp $(MATCHER_RESULTS)/6_final.gds $(VIEWS)/coati_matcher.gds"
 
 # the project's own checks of the routed partition

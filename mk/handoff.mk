@@ -24,7 +24,7 @@ handoff-coati_matcher: coati_matcher-routed-views
 handoff-coati_sme: coati_sme-final
 	mkdir -p $(HANDOFF)/coati_sme
 	for corner in SS TT FF; do \
-	  $(call top_backend_run,flow/lib/routed_views.tcl,views_$$corner) COATI_VIEW_CORNER=$$corner \
+	  $(call top_backend_run,flow/lib/views.tcl,views_$$corner) COATI_VIEW_CORNER=$$corner \
 	    COATI_VIEWS=$(CURDIR)/$(HANDOFF)/coati_sme COATI_VIEW_STAGE=6_final || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/coati_sme/coati_sme.gds

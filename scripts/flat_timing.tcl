@@ -13,6 +13,7 @@ puts "$label: report in $report"
 # have timing groups on output ports, which OpenSTA warns about by the
 # thousand.
 suppress_msg 1212
+source flow/lib/parasitics.tcl
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set files {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib}
@@ -64,24 +65,7 @@ if {$::env(COATI_SPEF) eq "none"} {
 
   # Find loaded nets without parasitics, since a copy read under a wrong
   # path leaves its nets bare without an error.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set unannotated [sta::redirect_string_end]
-  set bare {}
-  foreach line [split $unannotated \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      lappend bare $name
-    }
-    if {[llength $bare] == 10} {
-      break
-    }
-  }
+  set bare [bare_loaded_drivers 10]
   if {[llength $bare]} {
     error "loaded drivers have no parasitics, such as [lrange $bare 0 2]"
   }
