@@ -273,8 +273,8 @@ Ports in ``func`` (``ports.sdc``, ``crossings.sdc``)   Clock         Input max, 
 ``scan_en``, ``test_mode``                             core_clk      500, 0
 ``scan_in[8:0]``                                       core_clk      50, 0
 ``scan_in[9]``                                         egress_clk    50, 0
-``scan_out[8:0]``                                      core_clk                       50, 0
-``scan_out[9]``                                        egress_clk                     50, 0
+``scan_out[8:0]``                                      core_clk                       500, 0
+``scan_out[9]``                                        egress_clk                     500, 0
 =====================================================  ============  ===============  ===============
 
 An input budget is the time that your logic and wires may take after the
@@ -284,10 +284,7 @@ are asynchronous their paths are bounded to one period of their clock by
 ``set_max_delay`` (1,000 ps and 1,250 ps), with no hold check. ``scan_in``
 gets only 50 ps because its long wires to the far partitions take most of
 the cycle. That holds only while your chip keeps ``scan_in`` still in
-functional operation. ``scan_out`` gets 50 ps for the same reason: partition 3's chains cross
-the die to the west edge, and in functional operation nothing samples
-``scan_out``. The layouts recorded up to the build of commit af6155e were
-built and signed off with 500 ps there.
+functional operation.
 
 In ``scan_shift`` (``scan_shift.sdc``) both clocks have a 10 ns period, and
 ``scan_en`` and ``test_mode`` are held at 1. Every port gets 5,000 ps of

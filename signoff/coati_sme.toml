@@ -80,8 +80,7 @@ workload = "test=workload"
 
 # Test ports in functional operation: scan_en and test_mode are held by
 # case analysis, and the chains are unused, so scan_in is held still and
-# scan_out is sampled by nothing, and both get little external delay:
-# partition 3's chains cross the die to the west edge
+# gets little external delay
 [[timing.port]]
 name = ["scan_en", "test_mode"]
 modes = ["func"]
@@ -95,7 +94,7 @@ input_ns = [0.0, 0.05]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.05]
+output_ns = [0.0, 0.5]
 
 # Scan shift gives every port half the shift period.
 [[timing.port]]

@@ -30,13 +30,8 @@ set_input_delay {*}$core_side -min 0 $core_chain_inputs
 set_input_delay {*}$egress_side -max 50 [get_ports {scan_in[9]}]
 set_input_delay {*}$egress_side -min 0 [get_ports {scan_in[9]}]
 
-# In functional operation each scan_out bit follows the last flop of its
-# chain and nothing samples it. Partition 3's chains cross the die to the
-# west edge, about 510 um of wire after the partition's own 285 ps tree
-# and clock-to-output, so scan_out has only 50 ps of external delay here,
-# as scan_in has. The shift mode times the chains at the shift period.
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$core_side -max 50 $core_chains
+set_output_delay {*}$core_side -max 500 $core_chains
 set_output_delay {*}$core_side -min 0 $core_chains
-set_output_delay {*}$egress_side -max 50 [get_ports {scan_out[9]}]
+set_output_delay {*}$egress_side -max 500 [get_ports {scan_out[9]}]
 set_output_delay {*}$egress_side -min 0 [get_ports {scan_out[9]}]
