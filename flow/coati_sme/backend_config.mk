@@ -57,6 +57,11 @@ export COATI_FLOW_SDC = constraints/coati_sme/func.sdc
 export HOLD_SLACK_MARGIN = 10
 export COATI_SRAM_HOLD_UNCERTAINTY = 58
 export SLEW_MARGIN = 20
+# Routed wires came out up to 25% over the global route's estimate: in the
+# build of commit af6155e an AOI21x1 (no larger AOI21 exists) drove 21.7 fF
+# at global routing and 27.1 fF routed, against its 23.04 fF limit, and
+# sign-off's electrical check failed on that one pin.
+export CAP_MARGIN = 20
 
 # routing; the last repair on the routed top is the final stage's
 # threshold-voltage swap for hold (mk/flow_backend_top.mk)
