@@ -215,7 +215,11 @@ stays in ``signoff/pending``.
        partition pins within 9 ps, the spread 132.5 ps and 2,758 hold
        buffers; the build of commit 08a8470 with the tree step of commit
        44d437f at global routing: partition and SRAM pins within 12.3 ps,
-       the spread 95.0 ps and 1,326 hold buffers, both still open
+       the spread 95.0 ps and 1,326 hold buffers; the build of commit
+       af6155e on the corrected partition views: pins within 9.2 ps but
+       partition 3's 58.6 ps late, 1,694 hold buffers, top flops 418 to
+       498 ps at SS in flat timing (``runs/coati_sme_backend.rst``); the
+       spread and hold-buffer aims are still missed
    * - S-2
      - The level 6 SRAM's address misses setup by 68.8 ps through 12 hold
        buffers, since its clock pin is late with 289 ps of slew.
@@ -223,13 +227,15 @@ stays in ``signoff/pending``.
      - Each SRAM pin hangs on a repeated branch 40 ps before the registers'
        mean.
      - The tree step's report in the build on commit 03927a1 (39 to 51 ps
-       early); sign-off's slack check, not yet run on it
+       early); sign-off's slack check passes on the final layout of the
+       build of commit af6155e (setup +14.8 ps at SS)
    * - S-3
      - ``scan_in[8]`` to chain 8's first flop misses hold by 21.7 ps.
      - Minor
      - Not yet changed; the last repair on the routed top repairs hold
        misses on extracted wires.
-     - Sign-off's slack check, not yet run
+     - Sign-off's slack check passes on the final layout of the build of
+       commit af6155e (hold +2.3 ps at FF, shift hold +4.2 ps)
    * - S-4
      - The ingress registers sit on a gated branch 70 ps before the mean,
        so port skew is 70.4 ps against 50.
@@ -237,13 +243,16 @@ stays in ``signoff/pending``.
      - The port is captured on the ungated clock (commit 03927a1), and the
        tree step hangs ungated groups within 20 ps of the mean.
      - The tree step's report (525 to 546 ps against 535.6 ps); sign-off's
-       clocks check, not yet run
+       clocks check passes on the final layout of the build of commit
+       af6155e (port registers within 31.4 ps of their mean)
    * - S-5
      - ``test_mode`` is unbuffered, since the constraints hold it constant.
      - Serious
      - The tree step frees it for the global-route repair, with no timing.
      - Global routing of the build on commit 03927a1 (a BUFx16f at the
-       port); sign-off's electrical check, not yet run
+       port); sign-off's electrical check on the final layout of the build
+       of commit af6155e has no miss on ``test_mode`` (its one miss is a
+       logic pin, ``signoff/pending``)
    * - S-6
      - Flat timing misses across partition 2's edge, and a shift-mode path
        from ``scan_en`` misses by 258.4 ps.
@@ -251,7 +260,10 @@ stays in ``signoff/pending``.
      - Partition pins are built to their wanted arrival. The shift-mode path
        is explained (``runs/coati_sme_backend.rst``, Flat timing in shift
        mode) and left unchanged.
-     - ``make flat-timing``, not yet run on a new layout
+     - ``make flat-timing`` on the final layouts of the build of commit
+       af6155e: passes in both modes (setup +12.2 ps at SS, hold +1.2 ps
+       at FF; shift setup from ``scan_en`` +2,941.6 ps through the scan
+       enable tree)
    * - S-7
      - The last repair on the routed top is not part of the make flow.
      - Serious
@@ -271,7 +283,8 @@ stays in ``signoff/pending``.
        grid was resized from the drop map.
      - ``runs/coati_sme_ir.rst`` (7.6 mV estimated at 35.9 mW a
        partition), ``make ir-map-sme`` with the partition's own currents;
-       sign-off's ir check, not yet run
+       sign-off's ir check passes on the final layout of the build of
+       commit af6155e (0.991%, 6.94 mV, estimate)
    * - S-9
      - Random payload draws 51.3% of full load's standard-cell power
        against 40%.
@@ -287,8 +300,9 @@ stays in ``signoff/pending``.
        trials after clock tree synthesis, and on the current partition's
        final netlist under tree-step variants of the top (40.9% and 12.7%,
        ``runs/coati_sme_power.rst``, section Delays below the gates);
-       ``make power-ratios`` on final netlists of both levels of the
-       current RTL, not yet run
+       ``make power-ratios`` on the final netlists of both levels, build
+       of commit af6155e: 41.3% and 12.4%, still a miss
+       (``signoff/pending``)
    * - S-10
      - One reset flop drives all four partitions across the band.
      - Minor

@@ -8,7 +8,7 @@ its south edge. It takes payload and configuration as a 64-bit AXI4-Stream
 on ``core_clk`` at its west edge and sends match records on ``egress_clk`` at
 its east edge. The ports and their behaviour are specified in
 ``doc/interface.rst`` and the design in ``doc/plan.rst``. The design is not
-signed off (``README.rst``, section Status), so the views and figures on
+signed off (``README.rst``, section Closed and open), so the views and figures on
 this page come from the best layouts so far.
 
 Hand-off views
@@ -215,7 +215,8 @@ domain is then reset synchronously, and the partitions get their
    values. ``core_rst_n`` sets every lane enable to 1.
 
 In the four-state reset simulation of the top (``make coati_sme-four-state``
-on the layout of commit 1c90472, ``runs/coati_sme_signoff.rst``),
+on the final layouts of the build of commit af6155e,
+``runs/coati_sme_backend.rst``),
 ``s_axis_tready`` and ``m_axis_tvalid`` are known from reset cycle 4 and
 ``m_axis_tlast`` is 1 throughout.
 
@@ -241,12 +242,12 @@ count, is given below.
 =================================================  ===================  =========================================================
 Registers                                          Arrival at SS (ps)   Run
 =================================================  ===================  =========================================================
-Top, ``core_clk`` flops                            468 to 635           ``make flat-timing``, layout of commit 1c90472
-Top and partitions, ``core_clk`` flops             468 to 676           same run
-Top, ``egress_clk`` flops                          155 to 167           same run
-Top, ``core_clk`` flops, estimated wires           476.1 to 608.6,      build on commit 03927a1 at global routing,
-                                                   mean 542.1           ``runs/coati_sme_backend.rst``
-Partition alone, insertion delay and skew          265, 60              partition's sign-off run in the build of commit 08a8470
+Top, ``core_clk`` flops                            418 to 498           ``make flat-timing``, final layouts of the build of commit
+                                                                        af6155e (``runs/coati_sme_backend.rst``)
+Partitions 0, 1 and 2, ``core_clk`` flops          400 to 486           same run
+Partition 3, ``core_clk`` flops                    462 to 528           same run; its clock pin is the farthest from the port
+Top, ``egress_clk`` flops                          157 to 172           same run
+Partition alone, insertion delay and skew          285 (view), 66       partition's routed view and flat timing of it alone
 =================================================  ===================  =========================================================
 
 Port timing
@@ -312,11 +313,11 @@ eastern ones (``scripts/scan_stitch.tcl``). Chain 8 holds the top's
 ===================  ================================  ==========================================================
 Chains               Flops                             Record
 ===================  ================================  ==========================================================
-0 to 7               1,219 and 1,220 in each           ``runs/coati_sme_signoff.rst``, layout of commit 1c90472
-                     partition's two chains
-8                    8,208                             same record and layout
-8                    8,303                             ``runs/coati_sme_backend.rst``, build on commit 03927a1
-9                    100                               ``runs/coati_sme_signoff.rst``, layout of commit 1c90472
+0 to 7               1,228 (chain 0) and 1,185         ``make coati_sme-scan-shift``, final layouts of the build
+                     (chain 1) of each partition       of commit 08a8470 with the top of commit 44d437f
+                                                       (``runs/coati_sme_backend.rst``)
+8                    8,303                             same run
+9                    100                               same run
 ===================  ================================  ==========================================================
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at the
@@ -327,8 +328,9 @@ inverted output to the next flop's scan input, so a chain may invert its
 data. ``scripts/scan_shift.py`` (``make coati_sme-scan-shift``) reports each
 chain's length and whether it inverts, and shifts random bits through all
 of them in Icarus, with both clocks from one 10 ns clock and ``scan_in`` and
-``scan_out`` taken at the falling edge. On the layout of commit 1c90472 all
-ten chains came out intact after 8,508 shift cycles.
+``scan_out`` taken at the falling edge. On the final layouts of the build
+of commit 08a8470 with the top of commit 44d437f all ten chains came out
+intact after 8,603 shift cycles.
 
 ``scan_en`` reaches its loads through a tree that the scan stage builds,
 a buffer for each patch of at most 24 pins, 546 buffers in three levels in
@@ -353,19 +355,18 @@ are estimates.
 =========================================  ===========  ===============  =============  ==============================================================
 Power, typical corner, 1 GHz (mW)          Full load    Random payload   Idle           Run
 =========================================  ===========  ===============  =============  ==============================================================
-Standard cells, engine                     20.86        9.35 (44.8%)     4.72 (22.6%)   ``scripts/power_ratios.py`` on trial 7's final netlists, RTL
-                                                                                        before the partition gate, with their SPEF
-                                                                                        (``runs/coati_sme_power.rst``)
-Standard cells, engine, current            21.03        8.83 (42.0%)     2.84 (13.5%)   ``scripts/power_ratios.py`` at global routing with estimated
-partition, estimated wires                                                              wires, top of commit 9ef0271 (same record)
-Standard cells, engine, current            20.62        8.44 (40.9%)     2.62 (12.7%)   ``scripts/power_ratios.py`` with the partition's final netlist
-partition's final netlist, top's tree                                                   and TT SPEF of the build of commit 08a8470, top after its tree
-of commit 24f66e1, estimated top wires                                                  step (same record, section Delays below the gates)
-SRAMs, engine (estimate)                   73.0         8.1              0              same run (``README.rst``)
+Standard cells, engine                     20.53        8.48 (41.3%)     2.54 (12.4%)   ``make power-ratios`` on the final netlists of both levels with
+                                                                                        their SPEF, build of commit af6155e (``runs/coati_sme_power.rst``,
+                                                                                        section Final netlists of both levels)
+Of it, clock tree and clock pins           9.39         4.41             2.21           same run
+Of it, each partition copy                 2.00                                         same run
+SRAMs, engine (estimate)                   73.0         8.1              0              same run
+Standard cells, engine, previous top       20.58        8.52 (41.4%)     2.59 (12.6%)   same check, build of commit 08a8470 with the top of commit
+                                                                                        44d437f (same record)
 Standard cells, synthesized netlists       8.18         36.3%            6.2%           ``scripts/power_ratios.py --partition`` on commit a15ab9a,
                                                                                         no parasitics or clock trees (``doc/plan.rst``, RTL freeze)
-Sign-off power of the top (estimate)       242.3                                        first whole sign-off run, layout of commit 1c90472, each
-                                                                                        partition at its run's 52.9 mW
+Sign-off power of the top (estimate)       140.8                                        top's sign-off run, build of commit af6155e; 132.1 of it in
+                                                                                        macros (SRAMs and the partitions' views)
 Sign-off power of a partition (estimate)   29.4, of it                                  partition's sign-off run in the build of commit 08a8470
                                            27.7 SRAMs
 =========================================  ===========  ===============  =============  ==============================================================
@@ -404,46 +405,36 @@ Known limits and open items
 
 The items of ``signoff/pending`` come first.
 
-* Power ratios. Random payload draws 40.9% of full load's standard-cell
-  power against 40%, and idle 12.7% against 15%, with the current
-  partition's final netlist and extracted wires under the top after its
-  tree step on estimated wires (``runs/coati_sme_power.rst``, section
-  Delays below the gates). Each partition is clocked through a gate at its
-  port that shuts its whole tree while it holds nothing, each SRAM through
-  a gate of its own, and the top's tree keeps its balance delays below the
-  gates where the enables allow. What is left on random payload is the
-  top's tree above its gates, which runs in every cycle. Not yet measured
-  on final netlists of both levels.
-* Top slack. The last whole sign-off run missed setup by 68.8 ps at SS on
-  the level 6 SRAM's address, whose clock pin had 289 ps of slew, and hold
-  by 21.7 ps from ``scan_in[8]`` to chain 8's first flop. The tree step now
-  gives each SRAM clock pin a separate branch, and the build on commit
-  03927a1 reached global routing at setup +1.2 ps and hold +9.8 ps.
-* Top electrical. ``test_mode``'s net had no buffer and 1.73 ns of slew. The
-  flow now buffers it, and electrical passes on trial 7's routed top.
-* Top clocks. The registers on port paths were up to 70.4 ps from their
-  mean at SS against 50 ps, and 24 clock pins had 124 ps of slew at TT
-  against 60 ps. Commit 03927a1 captures ``s_axis_`` on the ungated clock,
-  and the tree step hangs each ungated group within 20 ps of the mean.
-* Top drop. Sign-off read 4.44% and 4.47% at the partition instances
-  against 2.0% on the layout of commit 1c90472. With the denser mesh it
-  reads 1.23% and 1.06% on trial 7's routed top.
-* Flat timing. Across partition 2's edge, whose clock pin was 35 ps late,
-  setup missed by 97.9 ps at SS and hold by 24.9 ps at FF. The tree step
-  now lands partition pins within 25 ps. In shift mode, hold misses by
-  24.6 ps on ``scan_in[8]``, and setup by 258.4 ps from ``scan_en`` to
-  partition 3's clock gates through the buffer chain above, a path that
-  only this check times and that is left as it is.
-
-None of the changes named above has been through a whole sign-off run.
+* Top electrical. On the final layout of the build of commit af6155e one
+  pin is over its capacitance limit: ``_42725_``, an AOI21x1 (no larger
+  AOI21 exists), drives 27.1 fF of routed wire against 23.04 fF. Global
+  routing estimated 21.7 fF, so the repair before routing left it. Every
+  other sign-off check of that layout passes. The repair now keeps a 20%
+  capacitance margin (commit 44abd32), which no build has used yet.
+* Power ratios. Random payload draws 41.3% of full load's standard-cell
+  power against 40%, and idle 12.4% against 15%, on the final netlists of
+  both levels with their extracted wires. Each partition is clocked
+  through a gate at its port that shuts its whole tree while it holds
+  nothing, each SRAM through a gate of its own, and the top's tree keeps
+  its balance delays below the gates where the enables allow. What is left
+  on random payload is the top's tree above its gates, which runs in every
+  cycle.
 
 Further limits:
 
-* The partition built on the current RTL passes sign-off (commit c93ace8,
-  ``runs/coati_matcher_signoff.rst``, eighth run), and its views in this
-  guide's tables come from earlier layouts where a run says so. No build
-  of the top on the current RTL has been signed off, and ``make signoff``
-  has not yet run end to end.
+* No release is named. ``make signoff`` has not yet run end to end from a
+  clean checkout of one commit: the build of commit af6155e reused the
+  stages of the build of commit 08a8470 by their stamps, and the commits
+  after it change the top's repair margin. The views and figures on this
+  page come from that build.
+* The partition's routed timing views before commit 1a6a3f8 had been timed
+  without their wires (section Hand-off views). Views handed off from
+  earlier builds are wrong at the partition's outputs and clock tree; use
+  only views written from commit 1a6a3f8 on.
+* Partition 3's clock pin is the farthest from the ``core_clk`` port, and
+  its registers are clocked about 45 ps after the top's at SS. Flat timing
+  of both final netlists passes with that (setup +12.2 ps at SS, hold
+  +1.2 ps at FF).
 * The abstract does not show the keep-out as free. The top's abstract of
   the last hand-off obstructs M1 to M9 over the whole outline.
 * The SRAM cells are empty in the GDS, since the kit has no layout for its

@@ -1169,3 +1169,42 @@ repeaters (48 buffers, 0.32 mW, against 14 and 0.13 mW): the tree above the
 gates fell by only 0.05 mW, and the build kept the builder's weighting.
 Random payload misses its limit by 0.19 mW of 20.62 here; on the last
 comparison, estimated wires read about 0.4 points over extracted ones.
+
+Final netlists of both levels
+-----------------------------
+
+``make power-ratios`` (``scripts/power_ratios.py``) ran on the final
+netlists of both levels with their extracted wires, in the project's own
+checks after the top's sign-off runs (``runs/coati_sme_backend.rst``,
+sections Whole sign-off of this build, and Build of commit af6155e from
+the top's tree step). Typical corner, 1 GHz; the SRAM column is the
+requirements' figure scaled by each SRAM's enable rate, an estimate:
+
+.. code-block:: text
+
+   build of commit 08a8470, top of commit 44d437f
+   run      test                    window ns    seq mW   comb mW  clock mW  cells mW  SRAM mW*
+   full     workload                1286-2566     6.829     4.310     9.440    20.579    73.007
+   random   random_payload          1286-2566     2.169     1.901     4.452     8.522     8.142
+   idle     idle                    1526-4726     0.240     0.094     2.252     2.586     0.000
+   idle / full load: 12.6% (limit 15%) ok
+   random / full load: 41.4% (limit 40%) FAIL
+
+   build of commit af6155e (top rebuilt from its tree step on the corrected partition views)
+   full     workload                1286-2566     6.828     4.314     9.392    20.534    73.007
+   random   random_payload          1286-2566     2.168     1.905     4.407     8.481     8.142
+   idle     idle                    1526-4726     0.239     0.095     2.205     2.539     0.000
+   idle / full load: 12.4% (limit 15%) ok
+   random / full load: 41.3% (limit 40%) FAIL
+
+The four partition copies draw 2.0 mW each in standard cells at full load
+(16.9 mW each in SRAMs, estimate). Random payload misses its bar by
+0.27 mW; the estimate of 40.9% on the top's tree-step database held to
+within 0.4 points once both levels were routed. The clock column is more
+than half of the random-payload figure, and its idle part, 2.2 mW, is the
+tree that runs in every cycle.
+
+``make power-ratios-matcher`` on the partition's own bench gives 56.5%
+random and 1.1% idle in both builds (2.00 mW full load); as in the section
+The rebuilt partition alone, those bars are the engine's and the figures
+are for reading.

@@ -75,3 +75,8 @@ coati_sme_flat_timing_rel_44d437f,coati_sme,flat_timing,-0.1480,,-0.0064,,,,44d4
 coati_sme_cts_failed_1a6a3f8,coati_sme,4_1_cts,,,,,,,1a6a3f8
 coati_sme_cts_af6155e,coati_sme,4_1_cts,-0.0861,,0.0100,,,,af6155e
 coati_sme_grt_af6155e,coati_sme,5_1_grt,-0.0834,-0.1318,0.0096,0,,86747,af6155e
+coati_sme_route_af6155e,coati_sme,5_2_route,,,,,0,,af6155e
+coati_sme_final_af6155e,coati_sme,5_4_vt_check,0.0148,,0.0023,,,,af6155e
+coati_sme_signoff_af6155e,coati_sme,signoff,0.0148,,0.0023,,0,160876,af6155e
+coati_sme_flat_timing_af6155e,coati_sme,flat_timing,0.0122,,0.0012,,,,af6155e
+coati_matcher_signoff_release_4beff24,coati_matcher,signoff,0.0285,,0.0079,,0,18665,4beff24
