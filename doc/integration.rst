@@ -381,24 +381,20 @@ Static drop (estimates)                         Worst drop                      
 ==============================================  ================================  ======  ===========================================================
 Partition, sign-off, full load                  0.125% (0.87 mV), worst rail      0.4%    partition's sign-off run in the build of commit 08a8470
                                                                                           (``runs/coati_sme_backend.rst``)
-Top, sign-off, full load, resized grid          VDD 1.23% (8.64 mV),              2.0%    sign-off's ir check on trial 7's routed top
-                                                VSS 1.06% (7.45 mV)                       (``runs/coati_sme_backend.rst``)
-Top, sign-off, full load, at the partitions     VDD 4.44% (31.1 mV),              2.0%    first whole run, layout of commit 1c90472
-                                                VSS 4.47% (31.3 mV)                       (``runs/coati_sme_signoff.rst``)
-Top, own check, 1.25 x full load, worst cell,   VDD 1.46%, VSS 1.14%              2.0%    ``make ir-map-sme``, same layout
-partitions' nodes left off
-Top, resized grid, partitions at 35.9 mW,       VDD 7.6 mV (1.09%), VSS 7.1 mV    14 mV   floorplan only (``runs/coati_sme_ir.rst``)
-drawn as sign-off draws them
-Top and partition, resized grid, full load,     VDD 11.2 mV, VSS 12.4 mV (1.77%)  2.4%    ``scripts/ir_map.py`` on the floorplan without the top's
-each copy drawn at its pins                                                               cells, partition run at 52.9 mW (``runs/coati_sme_ir.rst``)
+Top, sign-off, full load (140.8 mW)             0.991% (6.94 mV)                  2.0%    top's sign-off run, build of commit af6155e
+Top and partition, own maps, full load, each    VSS 1.001% (7.01 mV),             2.4%    ``make ir-maps``, same build
+partition copy at its pins plus its own drop    VDD 0.906% (6.34 mV)
+Top, own maps, 1.25 x full load, worst node     VSS 1.10% (7.67 mV), VDD 0.99%;   3.0%    same run
+(at a partition pin), and the partition's own   partition 0.16% (1.12 mV); both
+at 1.25 x                                       levels at most 1.26%
 ==============================================  ================================  ======  ===========================================================
 
-The top's maps are ``runs/coati_sme_ir_vdd.png`` and
-``runs/coati_sme_ir_vss.png``, drawn by ``make ir-map-sme`` on the layout of
-commit 1c90472 with the grid that has since been resized. The partition's
-maps are ``runs/coati_matcher_ir_vdd.png`` and
-``runs/coati_matcher_ir_vss.png`` (``make ir-map-matcher``), and no run
-record gives their figures.
+The maps are ``runs/coati_sme_ir_vdd.png`` and ``runs/coati_sme_ir_vss.png``
+for the top and ``runs/coati_matcher_ir_vdd.png`` and
+``runs/coati_matcher_ir_vss.png`` for the partition, drawn by ``make
+ir-maps`` (``scripts/ir_map.py``) on the final layouts of the build of
+commit af6155e, with the workload's power. The partition's map is at 1.25
+times its full load.
 
 Known limits and open items
 ---------------------------
