@@ -65,19 +65,31 @@ coati_sme-route: coati_sme-global-route
 	  -- $(call top_backend_orfs_on,$(TOP_ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, netlist and GDS with the partitions' layouts merged in,
-# after the same threshold-voltage swaps as the partition (mk/flow_backend.mk)
+# after the same threshold-voltage swaps as the partition (mk/flow_backend.mk),
+# with the top's own margins. The top times the partitions on their views,
+# and flat timing reads a partition's outputs differently: at FF a
+# partition's clock-to-output came 5.0 ps sooner flat than through its view
+# beyond the derates (the view's clock pin is one lumped load), so hold
+# swaps go to 8 ps; at SS a path from partition 3's report_valid read
+# 19.4 ps or more at the top and -7.5 ps flat once hold swaps had slowed it,
+# so cells on paths under 30 ps at SS are kept from the hold swaps.
+TOP_VT_HOLD_MARGIN := 8
+TOP_VT_SETUP_MARGIN := 30
+TOP_VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
+  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET)
+
 coati_sme-final: coati_sme-route
 	$(STAMP) --stamp $(call stamp,coati_sme,final) \
 	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/vt_eco.tcl flow/lib/setup.tcl \
 	    'constraints/coati_sme/*.sdc' \
-	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(VT_HOLD_MARGIN) vt_setup_margin=$(VT_SETUP_MARGIN) \
+	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(TOP_VT_HOLD_MARGIN) vt_setup_margin=$(TOP_VT_SETUP_MARGIN) \
 	    vt_setup_target=$(VT_SETUP_TARGET) \
 	  --upstream $(call stamp,coati_sme,route) $(call stamp,coati_matcher,routed_views) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	  -- sh -c "$(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(VT_ECO_ARGS) && \
-	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(VT_ECO_ARGS) && \
-	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(VT_ECO_ARGS) && \
-	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(VT_ECO_ARGS) && \
+	  -- sh -c "$(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(TOP_VT_ECO_ARGS) && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(TOP_VT_ECO_ARGS) && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(TOP_VT_ECO_ARGS) && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(TOP_VT_ECO_ARGS) && \
 	    mv $(TOP_RESULTS)/5_route_eco.odb $(TOP_RESULTS)/5_route.odb && \
 	    $(top_backend_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
