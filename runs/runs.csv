@@ -80,3 +80,25 @@ coati_sme_final_af6155e,coati_sme,5_4_vt_check,0.0148,,0.0023,,,,af6155e
 coati_sme_signoff_af6155e,coati_sme,signoff,0.0148,,0.0023,,0,160876,af6155e
 coati_sme_flat_timing_af6155e,coati_sme,flat_timing,0.0122,,0.0012,,,,af6155e
 coati_matcher_signoff_release_4beff24,coati_matcher,signoff,0.0285,,0.0079,,0,18665,4beff24
+coati_matcher_grt_7974bf7,coati_matcher,5_1_grt,0.0022,,0.0103,0,,9602,7974bf7
+coati_matcher_route_7974bf7,coati_matcher,5_2_route,,,,,0,,7974bf7
+coati_matcher_final_7974bf7,coati_matcher,5_4_vt_check,0.0305,,0.0079,,,,7974bf7
+coati_matcher_signoff_7974bf7,coati_matcher,signoff,0.0285,,0.0079,,0,18665,7974bf7
+coati_matcher_signoff_release_7974bf7,coati_matcher,signoff_release,0.0285,,0.0079,,0,18665,7974bf7
+coati_sme_cts_7974bf7,coati_sme,4_1_cts,-0.0861,,,,,,7974bf7
+coati_sme_grt_7974bf7,coati_sme,5_1_grt,-0.0861,,0.0098,0,,86732,7974bf7
+coati_sme_route_7974bf7,coati_sme,5_2_route,,,,,0,,7974bf7
+coati_sme_final_7974bf7,coati_sme,5_4_vt_check,0.0116,,0.0042,,,,7974bf7
+coati_sme_signoff_7974bf7,coati_sme,signoff,0.0116,,0.0042,,0,160876,7974bf7
+coati_sme_signoff_release_7974bf7,coati_sme,signoff_release,0.0116,,0.0042,,0,160876,036be55
+coati_sme_flat_timing_7974bf7,coati_sme,flat_timing,0.0111,,-0.0010,,,,7974bf7
+coati_sme_signoff_trial_802ba60,coati_sme,signoff,0.0194,,0.0081,,,,802ba60 (trial not kept)
+coati_sme_flat_timing_trial_802ba60,coati_sme,flat_timing,-0.0075,,,,,,802ba60 (trial not kept)
+coati_matcher_signoff_b6e0898,coati_matcher,signoff,0.0285,,0.0079,,0,18665,b6e0898
+coati_matcher_signoff_release_b6e0898,coati_matcher,signoff_release,0.0285,,0.0079,,0,18665,b6e0898
+coati_sme_cts_b6e0898,coati_sme,4_1_cts,-0.0861,,,,,,b6e0898
+coati_sme_grt_b6e0898,coati_sme,5_1_grt,-0.0861,,0.0098,0,,86732,b6e0898
+coati_sme_route_b6e0898,coati_sme,5_2_route,,,,,0,,b6e0898
+coati_sme_final_b6e0898,coati_sme,5_4_vt_check,0.0116,,0.0080,,,,b6e0898
+coati_sme_signoff_b6e0898,coati_sme,signoff,0.0116,,0.0080,,0,160876,b6e0898
+coati_sme_flat_timing_b6e0898,coati_sme,flat_timing,0.0111,,-0.0010,,,,b6e0898

@@ -16,16 +16,16 @@ coati_sme,bench_active_end_ns,2725.5
 coati_sme,bench_active_start_ns,1126.5
 coati_sme,bench_bytes_per_cycle,8
 coati_sme,bench_records_per_cycle,0.5956
-coati_sme,cell_area_um2,5638.81
+coati_sme,cell_area_um2,5624.1
 coati_sme,core_area_um2,160010
 coati_sme,die_area_um2,160876
 coati_sme,excepted_endpoints,316
 coati_sme,exceptions,12
-coati_sme,hold_slack_ns,0.002272
+coati_sme,hold_slack_ns,0.008025
 coati_sme,max_delays_ns,12.25
 coati_sme,period_ns,1
-coati_sme,power_mw,140.847
-coati_sme,setup_slack_ns,0.0148
+coati_sme,power_mw,140.846
+coati_sme,setup_slack_ns,0.011575
 coati_sme,synth_cells,29513
 coati_sme,timed_endpoints,35798
-coati_sme,wire_length_um,334819
+coati_sme,wire_length_um,334967
