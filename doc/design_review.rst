@@ -301,7 +301,8 @@ stays in ``signoff/pending``.
        final netlist under tree-step variants of the top (40.9% and 12.7%,
        ``runs/coati_sme_power.rst``, section Delays below the gates);
        ``make power-ratios`` on the final netlists of both levels, build
-       of commit af6155e: 41.3% and 12.4%, still a miss
+       of commit af6155e: 41.3% and 12.4%, and release build: 41.4% and
+       12.4%, still a miss
        (``signoff/pending``)
    * - S-10
      - One reset flop drives all four partitions across the band.
@@ -338,3 +339,18 @@ stays in ``signoff/pending``.
        section Partition views on extracted wires); the views' check failed
        on a run with the read-back taken out (11,710 loaded drivers
        without parasitics)
+   * - S-14
+     - Flat timing of the release build misses hold at FF by 1.0 ps on a
+       path out of partition 2 that sign-off reads at +13.3 ps through the
+       partition's view.
+     - Minor
+     - Two attempts, neither closing it: derates on the views' cells at
+       the top (a trial, not kept, since sign-off's sdc check failed), and
+       views written with the derates unset plus the top's own hold margin
+       of 8 ps (commit b6e0898), which changed no table of the views. The
+       cause read from both reports: the view's clock pin is one lumped
+       load with its arcs from an ideal edge, so a partition's outputs
+       launch 14.7 ps later through the view than flat. Open in
+       ``signoff/pending``.
+     - ``make flat-timing`` on the clean builds of commits 7974bf7 and
+       b6e0898 (``runs/coati_sme_backend.rst``, ``runs/release_1_0.rst``)

@@ -66,7 +66,13 @@ judge them against the partition's layout. The project's flat timing check
 does. ``make flat-timing`` (``scripts/flat_timing.tcl``) times both final
 netlists flat, with the partition's SPEF read under each of its four
 instance paths, in both modes at SS and FF, and the partition alone beside
-them. Run it again whenever either level's views change.
+them. Run it again whenever either level's views change. In the release
+build it reads one path 14.3 ps worse than sign-off does through the
+views, and misses there (section Known limits and open items): a
+partition's outputs launch later through its view than flat, since the
+view's arcs start from an ideal edge at its clock pin and the top times
+its buffer and wire into that pin as one lumped load. The views state
+nominal delays; the top applies its own derates to them.
 
 The SRAM macros (``fakeram7_256x32``, ``fakeram_256x64`` and
 ``fakeram7_2048x39``) have typical-only timing views and no power views.
@@ -215,8 +221,7 @@ domain is then reset synchronously, and the partitions get their
    values. ``core_rst_n`` sets every lane enable to 1.
 
 In the four-state reset simulation of the top (``make coati_sme-four-state``
-on the final layouts of the build of commit af6155e,
-``runs/coati_sme_backend.rst``),
+on the final layouts of the release build, ``runs/release_1_0.rst``),
 ``s_axis_tready`` and ``m_axis_tvalid`` are known from reset cycle 4 and
 ``m_axis_tlast`` is 1 throughout.
 
@@ -242,10 +247,11 @@ count, is given below.
 =================================================  ===================  =========================================================
 Registers                                          Arrival at SS (ps)   Run
 =================================================  ===================  =========================================================
-Top, ``core_clk`` flops                            418 to 498           ``make flat-timing``, final layouts of the build of commit
-                                                                        af6155e (``runs/coati_sme_backend.rst``)
-Partitions 0, 1 and 2, ``core_clk`` flops          400 to 486           same run
-Partition 3, ``core_clk`` flops                    462 to 528           same run; its clock pin is the farthest from the port
+All ``core_clk`` flops                             399.5 to 534.4       ``make flat-timing``, final layouts of the build of commit
+                                                                        7974bf7, whose tree the release build repeats
+                                                                        (``runs/coati_sme_backend.rst``)
+Partitions 0, 1 and 2, ``core_clk`` flops          about 399 to 485     same run
+Partition 3, ``core_clk`` flops                    latest of all        same run; its clock pin is the farthest from the port
 Top, ``egress_clk`` flops                          157 to 172           same run
 Partition alone, insertion delay and skew          285 (view), 66       partition's routed view and flat timing of it alone
 =================================================  ===================  =========================================================
@@ -328,8 +334,8 @@ inverted output to the next flop's scan input, so a chain may invert its
 data. ``scripts/scan_shift.py`` (``make coati_sme-scan-shift``) reports each
 chain's length and whether it inverts, and shifts random bits through all
 of them in Icarus, with both clocks from one 10 ns clock and ``scan_in`` and
-``scan_out`` taken at the falling edge. On the final layouts of the build
-of commit 08a8470 with the top of commit 44d437f all ten chains came out
+``scan_out`` taken at the falling edge. On the final layouts of the
+release build all ten chains came out
 intact after 8,603 shift cycles.
 
 ``scan_en`` reaches its loads through a tree that the scan stage builds,
@@ -355,17 +361,18 @@ are estimates.
 =========================================  ===========  ===============  =============  ==============================================================
 Power, typical corner, 1 GHz (mW)          Full load    Random payload   Idle           Run
 =========================================  ===========  ===============  =============  ==============================================================
-Standard cells, engine                     20.53        8.48 (41.3%)     2.54 (12.4%)   ``make power-ratios`` on the final netlists of both levels with
-                                                                                        their SPEF, build of commit af6155e (``runs/coati_sme_power.rst``,
-                                                                                        section Final netlists of both levels)
-Of it, clock tree and clock pins           9.39         4.41             2.21           same run
+Standard cells, engine                     20.53        8.49 (41.4%)     2.54 (12.4%)   ``make power-ratios`` on the final netlists of both levels with
+                                                                                        their SPEF, release build (``runs/release_1_0.rst``)
+Of it, clock tree and clock pins           9.40         4.41             2.21           same run
 Of it, each partition copy                 2.00                                         same run
 SRAMs, engine (estimate)                   73.0         8.1              0              same run
+Standard cells, engine, build af6155e      20.53        8.48 (41.3%)     2.54 (12.4%)   same check (``runs/coati_sme_power.rst``, section Final netlists
+                                                                                        of both levels, with the unit breakdown)
 Standard cells, engine, previous top       20.58        8.52 (41.4%)     2.59 (12.6%)   same check, build of commit 08a8470 with the top of commit
                                                                                         44d437f (same record)
 Standard cells, synthesized netlists       8.18         36.3%            6.2%           ``scripts/power_ratios.py --partition`` on commit a15ab9a,
                                                                                         no parasitics or clock trees (``doc/plan.rst``, RTL freeze)
-Sign-off power of the top (estimate)       140.8                                        top's sign-off run, build of commit af6155e; 132.1 of it in
+Sign-off power of the top (estimate)       140.8                                        top's sign-off run, release build; 132.1 of it in
                                                                                         macros (SRAMs and the partitions' views)
 Sign-off power of a partition (estimate)   29.4, of it                                  partition's sign-off run in the build of commit 08a8470
                                            27.7 SRAMs
@@ -379,9 +386,9 @@ Power).
 ==============================================  ================================  ======  ===========================================================
 Static drop (estimates)                         Worst drop                        Limit   Run
 ==============================================  ================================  ======  ===========================================================
-Partition, sign-off, full load                  0.125% (0.87 mV), worst rail      0.4%    partition's sign-off run in the build of commit 08a8470
-                                                                                          (``runs/coati_sme_backend.rst``)
-Top, sign-off, full load (140.8 mW)             0.991% (6.94 mV)                  2.0%    top's sign-off run, build of commit af6155e
+Partition, sign-off, full load                  0.125% (0.87 mV), worst rail      0.4%    partition's sign-off run, release build
+                                                                                          (``runs/release_1_0.rst``)
+Top, sign-off, full load (140.8 mW)             0.991% (6.94 mV)                  2.0%    top's sign-off run, release build
 Top and partition, own maps, full load, each    VSS 1.001% (7.01 mV),             2.4%    ``make ir-maps``, same build
 partition copy at its pins plus its own drop    VDD 0.906% (6.34 mV)
 Top, own maps, 1.25 x full load, worst node     VSS 1.10% (7.67 mV), VDD 0.99%;   3.0%    same run
@@ -392,8 +399,9 @@ at 1.25 x                                       levels at most 1.26%
 The maps are ``runs/coati_sme_ir_vdd.png`` and ``runs/coati_sme_ir_vss.png``
 for the top and ``runs/coati_matcher_ir_vdd.png`` and
 ``runs/coati_matcher_ir_vss.png`` for the partition, drawn by ``make
-ir-maps`` (``scripts/ir_map.py``) on the final layouts of the build of
-commit af6155e, with the workload's power. The partition's map is at 1.25
+ir-maps`` (``scripts/ir_map.py``) on the final layouts of the release
+build (the partition's map from the build of commit af6155e, whose
+partition is the same), with the workload's power. The partition's map is at 1.25
 times its full load.
 
 Known limits and open items
@@ -401,13 +409,15 @@ Known limits and open items
 
 The items of ``signoff/pending`` come first.
 
-* Top electrical. On the final layout of the build of commit af6155e one
-  pin is over its capacitance limit: ``_42725_``, an AOI21x1 (no larger
-  AOI21 exists), drives 27.1 fF of routed wire against 23.04 fF. Global
-  routing estimated 21.7 fF, so the repair before routing left it. Every
-  other sign-off check of that layout passes. The repair now keeps a 20%
-  capacitance margin (commit 44abd32), which no build has used yet.
-* Power ratios. Random payload draws 41.3% of full load's standard-cell
+* Flat timing. On the release build, flat timing of both final netlists
+  misses hold at FF by 1.0 ps, in functional and shift modes, on one path
+  from partition 2's ``report_data[16]`` into the top's report merge,
+  which sign-off reads at +13.3 ps through the partition's view. Setup
+  passes (+11.1 ps at SS). Through a view, a partition's outputs launch
+  about 15 ps later than flat, so hold on paths leaving a partition reads
+  that much better at the top than it is. If you time the engine with the
+  views, keep about 15 ps of hold margin on those paths, or time it flat.
+* Power ratios. Random payload draws 41.4% of full load's standard-cell
   power against 40%, and idle 12.4% against 15%, on the final netlists of
   both levels with their extracted wires. Each partition is clocked
   through a gate at its port that shuts its whole tree while it holds
@@ -418,19 +428,17 @@ The items of ``signoff/pending`` come first.
 
 Further limits:
 
-* No release is named. ``make signoff`` has not yet run end to end from a
-  clean checkout of one commit: the build of commit af6155e reused the
-  stages of the build of commit 08a8470 by their stamps, and the commits
-  after it change the top's repair margin. The views and figures on this
-  page come from that build.
+* Release 1.0 is commit b6e0898. Both levels read SIGNOFF PASS with
+  ``--release`` on its build from a clean checkout; the two items above
+  are own checks that miss, so the engine is not signed off against its
+  requirements.
 * The partition's routed timing views before commit 1a6a3f8 had been timed
   without their wires (section Hand-off views). Views handed off from
   earlier builds are wrong at the partition's outputs and clock tree; use
   only views written from commit 1a6a3f8 on.
 * Partition 3's clock pin is the farthest from the ``core_clk`` port, and
-  its registers are clocked about 45 ps after the top's at SS. Flat timing
-  of both final netlists passes with that (setup +12.2 ps at SS, hold
-  +1.2 ps at FF).
+  its registers are clocked latest of all at SS (up to 534.4 ps in the
+  build of commit 7974bf7).
 * The abstract does not show the keep-out as free. The top's abstract of
   the last hand-off obstructs M1 to M9 over the whole outline.
 * The SRAM cells are empty in the GDS, since the kit has no layout for its
