@@ -68,11 +68,12 @@ coati_sme-route: coati_sme-global-route
 # after the same threshold-voltage swaps as the partition (mk/flow_backend.mk),
 # with the top's own margins. The top times the partitions on their views,
 # and flat timing reads a partition's outputs differently: at FF a
-# partition's clock-to-output came 5.0 ps sooner flat than through its view
-# beyond the derates (the view's clock pin is one lumped load), so hold
-# swaps go to 8 ps; at SS a path from partition 3's report_valid read
-# 19.4 ps or more at the top and -7.5 ps flat once hold swaps had slowed it,
-# so cells on paths under 30 ps at SS are kept from the hold swaps.
+# partition's outputs launched 14.7 ps sooner flat than through its view,
+# whose clock pin is one lumped load with the arcs from an ideal edge, so
+# hold swaps go to 8 ps (which that gap still exceeds); at SS a path from
+# partition 3's report_valid read 19.4 ps or more at the top and -7.5 ps
+# flat once hold swaps had slowed it in a trial, so cells on paths under
+# 30 ps at SS are kept from the hold swaps.
 TOP_VT_HOLD_MARGIN := 8
 TOP_VT_SETUP_MARGIN := 30
 TOP_VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
