@@ -60,7 +60,7 @@ coati_matcher-route: coati_matcher-global-route
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,global_route) \
 	  --output $(MATCHER_RESULTS)/5_route.odb \
-	  -- $(backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- sh -c "rm -f $(MATCHER_RESULTS)/5_route_routed.odb && $(backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # Misses that the routed wires show are mended by threshold-voltage swaps
 # (flow/lib/vt_eco.tcl), in ps: setup at SS to its target first, then hold
@@ -80,7 +80,9 @@ coati_matcher-final: coati_matcher-route
 	    vt_setup_target=$(VT_SETUP_TARGET) \
 	  --upstream $(call stamp,coati_matcher,route) \
 	  --output $(MATCHER_RESULTS)/6_final.odb $(MATCHER_RESULTS)/6_final.gds $(MATCHER_RESULTS)/6_final.v \
-	  -- sh -c "$(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(VT_ECO_ARGS) && \
+	  -- sh -c "if [ -f $(MATCHER_RESULTS)/5_route_routed.odb ]; then cp $(MATCHER_RESULTS)/5_route_routed.odb $(MATCHER_RESULTS)/5_route.odb; \
+	    else cp $(MATCHER_RESULTS)/5_route.odb $(MATCHER_RESULTS)/5_route_routed.odb; fi && \
+	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(VT_ECO_ARGS) && \
 	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(VT_ECO_ARGS) && \
 	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(VT_ECO_ARGS) && \
 	    $(call backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(VT_ECO_ARGS) && \

@@ -62,7 +62,7 @@ coati_sme-route: coati_sme-global-route
 	  --setting $(BACKEND_SETTINGS) route_cores=$(TOP_ROUTE_CORES) \
 	  --upstream $(call stamp,coati_sme,global_route) \
 	  --output $(TOP_RESULTS)/5_route.odb \
-	  -- $(call top_backend_orfs_on,$(TOP_ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- sh -c "rm -f $(TOP_RESULTS)/5_route_routed.odb && $(call top_backend_orfs_on,$(TOP_ROUTE_CORES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # final database, netlist and GDS with the partitions' layouts merged in,
 # after the same threshold-voltage swaps as the partition (mk/flow_backend.mk),
@@ -92,7 +92,9 @@ coati_sme-final: coati_sme-route
 	    vt_setup_target=$(VT_SETUP_TARGET) vt_partition_hold_extra=$(TOP_VT_PARTITION_HOLD_EXTRA) \
 	  --upstream $(call stamp,coati_sme,route) $(call stamp,coati_matcher,routed_views) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	  -- sh -c "$(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(TOP_VT_ECO_ARGS) && \
+	  -- sh -c "if [ -f $(TOP_RESULTS)/5_route_routed.odb ]; then cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \
+	    else cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb; fi && \
+	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_setup) COATI_ECO_PASS=setup $(TOP_VT_ECO_ARGS) && \
 	    $(call top_backend_run,flow/coati_sme/vt_hold.tcl,5_4_vt_hold) COATI_ECO_PASS=hold $(TOP_VT_ECO_ARGS) && \
 	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(TOP_VT_ECO_ARGS) && \
 	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(TOP_VT_ECO_ARGS) && \
