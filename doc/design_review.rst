@@ -344,13 +344,18 @@ stays in ``signoff/pending``.
        path out of partition 2 that sign-off reads at +13.3 ps through the
        partition's view.
      - Minor
-     - Two attempts, neither closing it: derates on the views' cells at
-       the top (a trial, not kept, since sign-off's sdc check failed), and
-       views written with the derates unset plus the top's own hold margin
-       of 8 ps (commit b6e0898), which changed no table of the views. The
-       cause read from both reports: the view's clock pin is one lumped
-       load with its arcs from an ideal edge, so a partition's outputs
-       launch 14.7 ps later through the view than flat. Open in
-       ``signoff/pending``.
+     - Three attempts: derates on the views' cells at the top (a trial, not
+       kept, since sign-off's sdc check failed); views written with the
+       derates unset plus the top's own hold margin of 8 ps (commit
+       b6e0898), which changed no table of the views; and a hold margin of
+       15 ps more on the paths that a partition launches in the top's hold
+       pass (commit e5ff5b1), which closes it: flat hold +0.8 ps at FF in
+       both modes. The cause, from both reports and the partition timed
+       alone: the views state each output's latest clock-to-output
+       (204.6 ps for report_data[16] at FF, whose earliest is 188.7 ps),
+       so hold on a path leaving a partition reads about 15 ps better at
+       the top than flat. The earlier readings (a double derate, then the
+       clock pin's lumped load) were wrong.
      - ``make flat-timing`` on the clean builds of commits 7974bf7 and
-       b6e0898 (``runs/coati_sme_backend.rst``, ``runs/release_1_0.rst``)
+       b6e0898 and on the build of commit e5ff5b1
+       (``runs/coati_sme_backend.rst``, ``runs/release_1_0.rst``)

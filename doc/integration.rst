@@ -66,12 +66,14 @@ judge them against the partition's layout. The project's flat timing check
 does. ``make flat-timing`` (``scripts/flat_timing.tcl``) times both final
 netlists flat, with the partition's SPEF read under each of its four
 instance paths, in both modes at SS and FF, and the partition alone beside
-them. Run it again whenever either level's views change. In the release
-build it reads one path 14.3 ps worse than sign-off does through the
-views, and misses there (section Known limits and open items): a
-partition's outputs launch later through its view than flat, since the
-view's arcs start from an ideal edge at its clock pin and the top times
-its buffer and wire into that pin as one lumped load. The views state
+them. Run it again whenever either level's views change. The views
+state each output's latest clock-to-output, since ``write_timing_model``
+writes one table for each arc; hold on a path that a partition launches
+therefore reads about 15 ps better through a view than flat
+(report_data[16] at FF: 204.6 ps in the view, 188.7 ps at the earliest).
+From commit e5ff5b1 the top's hold repair keeps 15 ps more margin on
+those paths, and flat timing passes (section Known limits and open
+items); in the release build it missed by 1.0 ps. The views state
 nominal delays; the top applies its own derates to them.
 
 The SRAM macros (``fakeram7_256x32``, ``fakeram_256x64`` and
@@ -412,11 +414,13 @@ The items of ``signoff/pending`` come first.
 * Flat timing. On the release build, flat timing of both final netlists
   misses hold at FF by 1.0 ps, in functional and shift modes, on one path
   from partition 2's ``report_data[16]`` into the top's report merge,
-  which sign-off reads at +13.3 ps through the partition's view. Setup
-  passes (+11.1 ps at SS). Through a view, a partition's outputs launch
-  about 15 ps later than flat, so hold on paths leaving a partition reads
-  that much better at the top than it is. If you time the engine with the
-  views, keep about 15 ps of hold margin on those paths, or time it flat.
+  which sign-off reads at +13.3 ps through the partition's view. From
+  commit e5ff5b1 it passes in both modes at SS and FF, with hold +0.8 ps
+  at FF on a path from partition 2's ``handoff_data[19]`` that has no
+  cell between the partition and the register (build of commit e5ff5b1,
+  ``runs/coati_sme_backend.rst``; not yet from a clean checkout). If you
+  time the engine with the views, keep about 15 ps of hold margin on the
+  paths leaving a partition, or time it flat.
 * Power ratios. Random payload draws 41.4% of full load's standard-cell
   power against 40%, and idle 12.4% against 15%, on the final netlists of
   both levels with their extracted wires. Each partition is clocked
@@ -430,8 +434,11 @@ Further limits:
 
 * Release 1.0 is commit b6e0898. Both levels read SIGNOFF PASS with
   ``--release`` on its build from a clean checkout; the two items above
-  are own checks that miss, so the engine is not signed off against its
-  requirements.
+  are own checks that miss there, so the engine is not signed off against
+  its requirements. Commit e5ff5b1 changes only the top's final
+  threshold-voltage swaps (208 more, on paths leaving the partitions); its
+  build reads SIGNOFF PASS at both levels and passes flat timing, and the
+  power ratio still misses.
 * The partition's routed timing views before commit 1a6a3f8 had been timed
   without their wires (section Hand-off views). Views handed off from
   earlier builds are wrong at the partition's outputs and clock tree; use

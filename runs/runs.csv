@@ -102,3 +102,12 @@ coati_sme_route_b6e0898,coati_sme,5_2_route,,,,,0,,b6e0898
 coati_sme_final_b6e0898,coati_sme,5_4_vt_check,0.0116,,0.0080,,,,b6e0898
 coati_sme_signoff_b6e0898,coati_sme,signoff,0.0116,,0.0080,,0,160876,b6e0898
 coati_sme_flat_timing_b6e0898,coati_sme,flat_timing,0.0111,,-0.0010,,,,b6e0898
+coati_matcher_signoff_44795a8,coati_matcher,signoff,0.0285,,0.0079,,0,18665,44795a8
+coati_sme_route_44795a8,coati_sme,5_2_route,,,,,0,,44795a8
+coati_sme_final_44795a8,coati_sme,5_4_vt_check,0.0116,,0.0080,,,,44795a8
+coati_sme_signoff_44795a8,coati_sme,signoff,0.0116,,0.0080,,0,160876,44795a8
+coati_sme_flat_timing_44795a8,coati_sme,flat_timing,0.0111,,-0.0010,,,,44795a8
+coati_sme_flat_timing_trial_1round,coati_sme,flat_timing,,,0.0004,,,,e5ff5b1 (one round; FF func only)
+coati_sme_final_e5ff5b1,coati_sme,5_4_vt_check,0.0116,,0.0080,,,,e5ff5b1
+coati_sme_signoff_e5ff5b1,coati_sme,signoff,0.0116,,0.0080,,0,160876,e5ff5b1
+coati_sme_flat_timing_e5ff5b1,coati_sme,flat_timing,0.0111,,0.0008,,,,e5ff5b1

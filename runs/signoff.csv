@@ -24,7 +24,7 @@ coati_sme,exceptions,12
 coati_sme,hold_slack_ns,0.008025
 coati_sme,max_delays_ns,12.25
 coati_sme,period_ns,1
-coati_sme,power_mw,140.846
+coati_sme,power_mw,140.844
 coati_sme,setup_slack_ns,0.011575
 coati_sme,synth_cells,29513
 coati_sme,timed_endpoints,35798
