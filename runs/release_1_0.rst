@@ -113,3 +113,9 @@ release, and the two misses stand in ``signoff/pending``. The top's
 hand-off views were written by ``make handoff`` within the build; the
 figures not read again in the release build (SLVT share) keep their run in
 the README.
+
+Later reading: the flat-timing miss above comes from the views stating
+each output's latest clock-to-output, not from the launch at the view's
+clock pin; commit e5ff5b1 closes it in the top's hold pass, and its flat
+timing passes (``runs/coati_sme_backend.rst``, section Build of commit
+e5ff5b1). Release 1.0 itself is unchanged.
