@@ -23,9 +23,11 @@ power-ratios: $(SME_NETLIST) $(MATCHER_NETLIST)
 	  $(call power_spef,--spef,$(SME_SPEF)) $(call power_spef,--partition-spef,$(MATCHER_SPEF)) \
 	  --out $(POWER_CHECKS)/power_coati_sme
 
-# the same for the partition alone, from the partition's bench
+# The same for the partition alone, from the partition's bench. The
+# specification's bars are the engine's, so this run states its ratios for
+# reading and fails only when it can't measure them.
 power-ratios-matcher: $(MATCHER_NETLIST)
-	$(PYTHON) scripts/power_ratios.py $(MATCHER_NETLIST) \
+	$(PYTHON) scripts/power_ratios.py $(MATCHER_NETLIST) --report-only \
 	  $(call power_spef,--spef,$(MATCHER_SPEF)) \
 	  --out $(POWER_CHECKS)/power_coati_matcher
 

@@ -525,6 +525,8 @@ def main():
     parser.add_argument("--idle-limit", type=float, default=LIMITS["idle"])
     parser.add_argument("--random-limit", type=float, default=LIMITS["random"])
     parser.add_argument("--min-annotated", type=float, default=MIN_ANNOTATED)
+    parser.add_argument("--report-only", action="store_true",
+                        help="state the ratios against the limits without failing on them")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -679,16 +681,26 @@ def main():
     for kind, limit in (("idle", args.idle_limit), ("random", args.random_limit)):
         ratio = summary["runs"][kind]["cells_mw"] / full
         summary[f"{kind}_ratio"] = ratio
-        verdict = "ok" if ratio <= limit else "FAIL"
-        print(f"{kind} / full load: {100 * ratio:.1f}% (limit {100 * limit:.0f}%) {verdict}")
-        if not ratio <= limit:
+        verdict = "ok" if ratio <= limit else "over"
+        if args.report_only:
+            verdict += ", for reading only"
+        elif not ratio <= limit:
+            verdict = "FAIL"
             failures.append(f"{kind} power is {100 * ratio:.1f}% of full load, over {100 * limit:.0f}%")
+        print(f"{kind} / full load: {100 * ratio:.1f}% (limit {100 * limit:.0f}%) {verdict}")
+        if args.report_only and ratio != ratio:
+            failures.append(f"{kind} ratio is not a number")
     with open(os.path.join(args.out, "power_ratios.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
 
     for failure in failures:
         print(f"power_ratios: FAIL {failure}")
-    print(f"power_ratios: {'FAIL' if failures else 'PASS'}")
+    if failures:
+        print("power_ratios: FAIL")
+    elif args.report_only:
+        print("power_ratios: measured, for reading only")
+    else:
+        print("power_ratios: PASS")
     return 1 if failures else 0
 
 
