@@ -63,3 +63,10 @@ CLOCK_SPREAD := $(TIMING_CHECKS)/clock_spread
 clock-spread:
 	$(PYTHON) scripts/clock_spread.py $(BUILD)/flow/coati_sme/results/4_cts.odb --out $(CLOCK_SPREAD)/cts
 	$(PYTHON) scripts/clock_spread.py $(FINAL_SME_DB) --spef $(FINAL_SME_SPEF) --out $(CLOCK_SPREAD)/final
+
+# spread between the earliest and latest arrival at each output of both
+# levels, which the timing views leave out
+.PHONY: arrival-gaps
+arrival-gaps:
+	mkdir -p $(TIMING_CHECKS)
+	$(PYTHON) scripts/arrival_gaps.py $(BUILD)/handoff --out $(TIMING_CHECKS)/arrival_gaps.rst

@@ -101,6 +101,7 @@ coati_matcher-routed-views: coati_matcher-final coati_matcher-views
 	  --upstream $(call stamp,coati_matcher,final) $(call stamp,coati_matcher,views) \
 	  --output $(VIEWS)/coati_matcher.lef $(VIEWS)/coati_matcher_SS.lib $(VIEWS)/coati_matcher_TT.lib \
 	    $(VIEWS)/coati_matcher_FF.lib $(VIEWS)/coati_matcher.gds \
+	    $(foreach corner,SS TT FF,$(VIEWS)/coati_matcher_$(corner).arrivals.csv) \
 	  -- sh -c "mkdir -p $(VIEWS) && \
 	    $(call backend_run,flow/lib/views.tcl,views_routed_SS) COATI_VIEW_CORNER=SS $(ROUTED_VIEW_ARGS) && \
 	    $(call backend_run,flow/lib/views.tcl,views_routed_TT) COATI_VIEW_CORNER=TT $(ROUTED_VIEW_ARGS) && \

@@ -66,30 +66,24 @@ coati_sme-route: coati_sme-global-route
 
 # final database, netlist and GDS with the partitions' layouts merged in,
 # after the same threshold-voltage swaps as the partition (mk/flow_backend.mk),
-# with the top's own margins. The top times the partitions on their views,
-# whose clock-to-output tables state a partition's latest arrival at each
-# output: at FF report_data[16] of the partition reads 204.6 ps at 2.88 fF
-# in the view, where the partition alone reaches it at 188.7 ps at the
-# earliest and 200.9 ps at the latest (build of commit 44795a8,
-# runs/coati_sme_backend.rst). Hold on a path that a partition launches
-# thus reads about 15 ps better at the top than flat. Hold swaps go to
-# 8 ps on the top's own paths and, in flow/coati_sme/vt_hold.tcl, 15 ps
-# more on the paths that a partition launches. At SS a path from
-# partition 3's report_valid read 19.4 ps or more at the top and -7.5 ps
-# flat once hold swaps had slowed it in a trial, so cells on paths under
-# 30 ps at SS are kept from the hold swaps.
+# with the top's own margins. Hold swaps go to 8 ps on the top's own paths.
+# The paths that a partition launches get the largest spread between the
+# earliest and latest arrival at the partition's outputs on top of that
+# (flow/coati_sme/vt_hold.tcl), since the views state the latest only.
+# At SS a path from partition 3's report_valid read 19.4 ps or more at the
+# top and -7.5 ps flat once hold swaps had slowed it in a trial, so cells
+# on paths under 30 ps at SS are kept from the hold swaps.
 TOP_VT_HOLD_MARGIN := 8
 TOP_VT_SETUP_MARGIN := 30
-TOP_VT_PARTITION_HOLD_EXTRA := 15
 TOP_VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
-  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_VT_PARTITION_HOLD_EXTRA=$(TOP_VT_PARTITION_HOLD_EXTRA)
+  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_PARTITION_ARRIVALS=$(CURDIR)/$(VIEWS)/coati_matcher_FF.arrivals.csv
 
 coati_sme-final: coati_sme-route
 	$(STAMP) --stamp $(call stamp,coati_sme,final) \
 	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/vt_eco.tcl flow/coati_sme/vt_hold.tcl \
 	    flow/lib/setup.tcl 'constraints/coati_sme/*.sdc' \
 	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(TOP_VT_HOLD_MARGIN) vt_setup_margin=$(TOP_VT_SETUP_MARGIN) \
-	    vt_setup_target=$(VT_SETUP_TARGET) vt_partition_hold_extra=$(TOP_VT_PARTITION_HOLD_EXTRA) \
+	    vt_setup_target=$(VT_SETUP_TARGET) \
 	  --upstream $(call stamp,coati_sme,route) $(call stamp,coati_matcher,routed_views) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  -- sh -c "if [ -f $(TOP_RESULTS)/5_route_routed.odb ]; then cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \

@@ -12,7 +12,7 @@ handoff: handoff-coati_matcher handoff-coati_sme
 handoff-coati_matcher: coati_matcher-routed-views
 	mkdir -p $(HANDOFF)/coati_matcher
 	cp $(VIEWS)/coati_matcher.lef $(VIEWS)/coati_matcher_SS.lib $(VIEWS)/coati_matcher_TT.lib \
-	  $(VIEWS)/coati_matcher_FF.lib $(HANDOFF)/coati_matcher/
+	  $(VIEWS)/coati_matcher_FF.lib $(VIEWS)/coati_matcher_*.arrivals.csv $(HANDOFF)/coati_matcher/
 	cp $(MATCHER_RESULTS)/6_final.gds $(HANDOFF)/coati_matcher/coati_matcher.gds
 	cp $(MATCHER_RESULTS)/6_final.v $(HANDOFF)/coati_matcher/coati_matcher.v
 	for mode in $(HANDOFF_MODES); do \

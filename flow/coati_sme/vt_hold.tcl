@@ -1,28 +1,40 @@
-# The top's hold pass by threshold voltage, with a margin of its own on
-# the paths that a partition launches
-#
-# The top times each partition by its Liberty view, whose clock-to-output
-# tables state the partition's latest arrival at each output, while hold
-# needs the earliest. At FF, report_data[16] of the partition reads
-# 204.6 ps at 2.88 fF in the view; the partition alone reaches it at
-# 188.7 ps at the earliest and 200.9 ps at the latest (its clock tree
-# 133.3 and 143.3 ps). In the builds of commits 7974bf7, b6e0898 and
-# 44795a8 a path from that output that the top read at +13.3 ps missed
-# hold by 1.0 ps in flat timing of both final netlists
-# (runs/coati_sme_backend.rst). The top's own hold margin covers its own
-# paths; the paths that a partition launches are taken on to that margin
-# plus COATI_VT_PARTITION_HOLD_EXTRA, the gap that flat timing showed.
-#
-# The ordinary hold pass of flow/lib/vt_eco.tcl runs first, in this
-# session, and leaves its swaps made here and listed. The two rounds after
-# it see only hold paths that start at a partition's output, by false
-# paths set in this session alone, and append their swaps to the same
-# list, so that the apply and check passes take them all. Cells that the setup pass
-# protected stay protected.
+# Top hold pass by threshold voltage
 
+# Run the ordinary hold pass first, in this session. Its swaps stay made
+# and listed, so the rounds below start from them.
 source flow/lib/vt_eco.tcl
 
-set extra [setting COATI_VT_PARTITION_HOLD_EXTRA]
+# Take the paths that a partition launches to a wider margin. The views
+# state each output's latest clock-to-output while hold needs the earliest
+# (report_data[16] at FF: 204.6 ps in the view, 188.7 ps at the earliest),
+# so such a path reads better here than in flat timing by up to the largest
+# spread that the partition's FF view session listed.
+set arrivals [open [setting COATI_PARTITION_ARRIVALS]]
+set header [gets $arrivals]
+if {$header ne "port,earliest_ps,latest_ps"} {
+  error "unexpected header in [setting COATI_PARTITION_ARRIVALS]: $header"
+}
+set extra 0.0
+set spread_port ""
+while {[gets $arrivals line] >= 0} {
+  lassign [split $line ,] port earliest latest
+  if {$earliest eq "" || $latest eq ""} {
+    continue
+  }
+  if {![string is double -strict $earliest] || ![string is double -strict $latest]} {
+    error "unparsed line in [setting COATI_PARTITION_ARRIVALS]: $line"
+  }
+  if {$latest - $earliest > $extra} {
+    set extra [expr {$latest - $earliest}]
+    set spread_port $port
+  }
+}
+close $arrivals
+if {$spread_port eq ""} {
+  error "no timed output in [setting COATI_PARTITION_ARRIVALS]"
+}
+set extra [expr {ceil($extra)}]
+say [format "largest spread of the partition's outputs at FF: %s, so %.0f ps more hold margin" $spread_port $extra]
 set partition_margin [expr {$hold_margin + $extra}]
 
 set partitions [get_cells * -filter "ref_name == coati_matcher"]
@@ -77,8 +89,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 }
 say "$found endpoints have a hold path from a partition under [format %.1f $partition_margin] ps"
 
-# Two rounds, since a round takes each cell one flavour slower at most:
-# the second takes on cells that the first left short.
+# Swap in two rounds, since a round takes each cell one flavour slower at
+# most. Cells that the setup pass protected stay protected.
 set swaps {}
 foreach round {1 2} {
   set more [swap_paths min $partition_margin slower $protected]
