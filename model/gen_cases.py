@@ -54,13 +54,11 @@ def periodic_pattern(rng, alphabet, period, window):
     raise RuntimeError("no periodic payload found")
 
 
-class Workload:
-    """Full-load pattern set and payload.
+class LetterSet:
+    """Pattern set over "abc" that the random-payload and idle runs load.
 
-    Every 5-byte string over "abc" is a level 5 node, so every walk on the
-    periodic payload reaches level 5. Exactly one phase in eight of the
-    64-byte period has a level 5 child, so each lane hands off one walk in
-    eight. The eight surviving phases end at levels 6 to 9 in a fixed mix.
+    Every 5-byte string over "abc" is a level 5 node, and random payload on it
+    starts a walk on three byte values in 256.
     """
 
     PERIOD = 64
@@ -102,6 +100,128 @@ class Workload:
 
     def cyclic(self, phase, length):
         return bytes(self.period[(phase + k) % self.PERIOD] for k in range(length))
+
+
+# Steps between the byte pairs that one register holds in turn, with the
+# number of residue classes of the first byte's position that count apart:
+# a lane's byte registers (1), a feeder's four beat slots (32 bytes, one
+# class per slot and byte lane) and the ingress beat registers (32 bytes
+# from lane to lane, 40 from lane 7 to lane 0, one class per byte lane).
+TOGGLE_STEPS = ((1, 1), (32, 32), (40, 8))
+
+
+def toggle_counts(period, step, classes):
+    """Changes of each bit between bytes step apart, per residue class of the first position."""
+    counts = [[0] * 8 for _ in range(classes)]
+    for position, byte in enumerate(period):
+        change = byte ^ period[(position + step) % len(period)]
+        for bit in range(8):
+            counts[position % classes][bit] += change >> bit & 1
+    return counts
+
+
+def toggle_shortfall(counts, classes, size):
+    half = size // classes // 2
+    return sum(max(0, half - count) for row in counts for count in row)
+
+
+def toggling_period(rng, size=256):
+    """A cyclic order of all byte values in which every bit changes in at least half of the steps.
+
+    That holds for every step in TOGGLE_STEPS and every residue class. Random
+    swaps that never raise the shortfall reach it in a few thousand tries.
+    """
+    period = list(range(size))
+    rng.shuffle(period)
+    counts = {step: toggle_counts(period, step, classes) for step, classes in TOGGLE_STEPS}
+
+    def shortfall():
+        return sum(toggle_shortfall(counts[step], classes, size) for step, classes in TOGGLE_STEPS)
+
+    def account(positions, sign):
+        for step, classes in TOGGLE_STEPS:
+            starts = {(position - offset) % size for position in positions for offset in (0, step)}
+            for start in starts:
+                change = period[start] ^ period[(start + step) % size]
+                for bit in range(8):
+                    counts[step][start % classes][bit] += sign * (change >> bit & 1)
+
+    missing = shortfall()
+    for _ in range(200000):
+        if missing == 0:
+            return bytes(period)
+        first, second = rng.randrange(size), rng.randrange(size)
+        account((first, second), -1)
+        period[first], period[second] = period[second], period[first]
+        account((first, second), 1)
+        trial = shortfall()
+        if trial <= missing:
+            missing = trial
+        else:
+            account((first, second), -1)
+            period[first], period[second] = period[second], period[first]
+            account((first, second), 1)
+    raise RuntimeError("no toggling period found")
+
+
+class Workload:
+    """Full-load pattern set and payload.
+
+    The payload is one cyclic order of all 256 byte values, and lane k starts
+    it at byte 32k. Every window of the period is a node at levels 1 to 5, so
+    every walk reaches level 5. The windows at phases 5, 13, 21 and so on have
+    a level 5 child and a path down to level 9, so each lane hands off one
+    walk in eight, and the lanes' hand-offs fall in different cycles. Every
+    other window ends in a label that its next byte never matches, with a
+    path below it that no walk takes, so every deep level holds 256 nodes.
+
+    A survivor's level 9 node ends a 9-byte pattern. The survivors that are to
+    make no record at level 9 have that node written without its match flag,
+    a word that no compiled set holds, because a walk at level 9 only reads its
+    node and would otherwise report on every walk. Records then come from four
+    local nodes and 16 deep ones per period, about 0.6 a cycle over eight lanes.
+    """
+
+    PERIOD = 256
+    LANE_SPACING = 32
+    SURVIVOR_PHASE = 5
+    DEEP_FATES = [6, 0, 7, 0, 8, 0, 9, 0]
+    LOCAL_FATES = {2: 2, 66: 3, 130: 4, 194: 5}
+
+    def __init__(self, seed):
+        rng = random.Random(seed)
+        self.period = toggling_period(rng, self.PERIOD)
+        texts = []
+        silent = []
+        for phase in range(self.PERIOD):
+            window = self.cyclic(phase, 9)
+            if phase % 8 == self.SURVIVOR_PHASE:
+                texts.append(window)
+                fate = self.DEEP_FATES[phase // 8 % len(self.DEEP_FATES)]
+                if fate == 9:
+                    continue
+                silent.append(window)
+                if fate:
+                    texts.append(window[:fate])
+            else:
+                label = rng.choice([byte for byte in range(256) if byte != window[5]])
+                texts.append(window[:5] + bytes([label] + [rng.getrandbits(8) for _ in range(3)]))
+                if phase in self.LOCAL_FATES:
+                    texts.append(window[:self.LOCAL_FATES[phase]])
+        numbers = numbered(texts, rng)
+        self.table = entry_table(rng)
+        self.tables = compile_trie(numbers, self.table)
+
+        # clear the match flag of the silent level 9 nodes
+        for window in silent:
+            self.tables.levels[9][self.tables.node_index[window]] = 0
+        self.patterns = [(text, pattern_id) for text, pattern_id in numbers if text not in silent]
+
+    def cyclic(self, phase, length):
+        return bytes(self.period[(phase + k) % self.PERIOD] for k in range(length))
+
+    def lane_stream(self, lane, length):
+        return self.cyclic(self.LANE_SPACING * lane, length)
 
 
 def cut_packets(rng, data, low, high, avoid_multiple=8):
@@ -279,8 +399,8 @@ def matcher_workload(out):
     design = Workload(seed=11)
     rng = random.Random(12)
     files = LaneFiles()
-    for lane, phase in ((0, 0), (1, 24)):
-        files.packets(lane, cut_packets(rng, design.cyclic(phase, 2496), 97, 383))
+    for lane in range(2):
+        files.packets(lane, cut_packets(rng, design.lane_stream(lane, 2496), 97, 383))
     results, cycles, handoffs, bundles = write_matcher(out, "workload", [partition_writes(design.tables)],
                                                        files.finish())
     level5 = sum(result.stats.reads[5] for result in results) / 2
@@ -510,7 +630,7 @@ def sme_workload_beats(design, rng, random_bytes=False):
         if random_bytes:
             data = bytes(rng.getrandbits(8) for _ in range(1600))
         else:
-            data = design.cyclic(8 * lane, 1600)
+            data = design.lane_stream(lane, 1600)
         packets[lane] = cut_packets(rng, data, 97, 383)
     return config_beats(design.tables) + round_robin(lane_streams(packets))
 
@@ -525,14 +645,22 @@ def sme_workload(out):
           f"deep reads {[round(result.stats.reads[level] / cycles, 3) for level in range(6, 10)]}, "
           f"{records / cycles:.3f} records")
 
+    # report the bit changes that each register sees
+    lowest = []
+    for step, classes in TOGGLE_STEPS:
+        counts = toggle_counts(design.period, step, classes)
+        lowest.append(min(min(row) for row in counts) * classes / len(design.period))
+    print(f"  lowest share of steps in which a bit changes: lane bytes {lowest[0]:.3f}, "
+          f"feeder slots {lowest[1]:.3f}, ingress beats {lowest[2]:.3f} (random payload 0.5)")
+
 
 def sme_random_payload(out):
-    design = Workload(seed=11)
+    design = LetterSet(seed=11)
     write_sme(out, "random_payload", sme_workload_beats(design, random.Random(121), random_bytes=True))
 
 
 def sme_idle(out):
-    write_sme(out, "idle", config_beats(Workload(seed=11).tables))
+    write_sme(out, "idle", config_beats(LetterSet(seed=11).tables))
 
 
 def mixed_traffic(rng, lanes=range(8), count=6, low=20, high=90):
