@@ -339,11 +339,11 @@ than on the partition gate's clock.
 
 The top's tree is designed in three steps, since the tree builder alone
 spread the top's registers over 166 ps at the slow corner
-(``runs/coati_sme_clock_tree.rst``). The builder takes every clock gate's
-clock pin as one sink and balances the gates by the depth of the tree
-below each, with delay buffers above the shallow ones. A gate over 1,397
-registers had 284 ps of tree below it and one over four registers 21 ps,
-and the balance between them was coarse.
+(``runs/coati_sme_clock_tree.rst``, section The designed tree). The builder
+takes every clock gate's clock pin as one sink and balances the gates by
+the depth of the tree below each, with delay buffers above the shallow
+ones. A gate over 1,397 registers had 284 ps of tree below it and one over
+four registers 21 ps, and the balance between them was coarse.
 
 * In the scan stage, every gate that drives more than 48 registers is split
   into copies, each driving one patch of them, cut by halving along the
@@ -407,7 +407,8 @@ once the early groups were delayed beside them instead. Last, every register clo
 pin whose slew at the slow corner is over 60 ps gets a buffer beside it.
 A trial that gave the ungated registers a clock buffer for each patch
 before the tree, to be balanced like a gate, raised the registers' mean
-arrival by 144 ps, and was not kept (``runs/coati_sme_clock_tree.rst``).
+arrival by 144 ps, and was not kept (``runs/coati_sme_clock_tree.rst``,
+section The designed tree).
 
 Floorplan
 ---------
@@ -439,7 +440,7 @@ with lane 1's channel a whole number of pitches east of lane 0's. A strap
 pair then stands just inside both ends of every channel row. The first
 routed partition had 5.4 um straps and 14.4 um channels, and dropped 0.77%
 where rows ended 4.9 um from the nearest strap
-(``runs/coati_matcher_signoff.rst``).
+(``runs/coati_matcher_signoff.rst``, section Denser M5 straps (third run)).
 
 The partition's port budgets come from the wires that the top runs to each
 interface, at the slow corner with derates, about 85 ps of clock to output,
@@ -597,14 +598,14 @@ Each bump's 16 um pad so covers at least two straps of its own rail. The
 mesh is sized from the drop map of the first whole sign-off run, where a
 strap of each rail every 25 um took about 14.8 of the 31.4 mV under a
 partition; the denser mesh cuts its sheet resistance to a quarter
-(``runs/coati_sme_ir.rst``). Over the partitions, M7 straps join the
-partitions' M6 pins to the mesh, one of each rail every 5.4 um, with a pair
-straddling each partition's middle line, where the sign-off's analysis
-draws a partition's current. Each pad's points are on an M9 strap of its
-own rail, and ``scripts/bump_sources.py``
-writes the feed points for the sign-off drop analysis as five points along
-that strap under each pad (``signoff/coati_sme_bumps.toml``, from the top's
-floorplan with ``make coati_sme-bumps``). Its check mode, run in continuous
+(``runs/coati_sme_ir.rst``, section Resized grid). Over the partitions, M7
+straps join the partitions' M6 pins to the mesh, one of each rail every
+5.4 um, with a pair straddling each partition's middle line, where the
+sign-off's analysis draws a partition's current. Each pad's points are on
+an M9 strap of its own rail, and ``scripts/bump_sources.py`` writes the
+feed points for the sign-off drop analysis as five points along that strap
+under each pad (``signoff/coati_sme_bumps.toml``, from the top's floorplan
+with ``make coati_sme-bumps``). Its check mode, run in continuous
 integration on the top's floorplan, fails unless the points form one
 checkerboard at the pitch that spans the die and lie on their own rail's
 wires.
@@ -652,7 +653,8 @@ report, a review or a failing test, and is listed here with it.
      - The timing report of the top's global routing on commit 58c3ccc:
        ``s_axis_tvalid`` passed an OR4 and an OR5 to
        ``u_ingress.u_gate.u_icg/ENA`` and missed by 67.2 ps at SS
-       (``runs/coati_sme_backend.rst``). The top's benches, mutants (29 of
+       (``runs/coati_sme_backend.rst``, section Rebuild on the frozen RTL).
+       The top's benches, mutants (29 of
        30, 20 of 20) and coverage (99.07% of lines, 98.28% of branches)
        are unchanged (``signoff run --only lock,design,bench,mutants,coverage``
        on this commit).
@@ -710,7 +712,7 @@ report, a review or a failing test, and is listed here with it.
        broadcast byte changes in every cycle, but a walk compares it in only
        1.2% of them, and it drives the label compares of levels 2 to 5 and
        the gathering pipeline's byte captures. The estimated saving is 1.0 mW
-       on random payload (Engine top power by unit, What random payload
+       on random payload (Engine power ratios, What random payload
        clocks or toggles without need). On this change and those below, the
        partition's benches pass (11 of 11 runs), as do its mutants (30 of
        30, 20 of 20), and its coverage is 100% of lines and 100% of
@@ -733,7 +735,7 @@ report, a review or a failing test, and is listed here with it.
        one of levels 1 to 4 (``report_wanted``). A bundle uses the offset
        only in that cycle, so every bundle keeps its offset.
      - ``report_offset`` was loaded with every compared byte. The estimated
-       saving is 0.26 mW on random payload (Engine top power by unit, What
+       saving is 0.26 mW on random payload (Engine power ratios, What
        random payload clocks or toggles without need). The checks are those
        of the first change above.
    * - a15ab9a
@@ -746,7 +748,7 @@ report, a review or a failing test, and is listed here with it.
        events that start a packet. Every tag keeps its value in every cycle.
      - The 24 tag registers of each lane were clocked with every byte and
        change once a packet. The estimated saving is 0.43 mW on random
-       payload and at full load (Engine top power by unit, What random
+       payload and at full load (Engine power ratios, What random
        payload clocks or toggles without need). The checks are those of
        the first change above.
    * - a15ab9a
@@ -756,8 +758,8 @@ report, a review or a failing test, and is listed here with it.
        offset that each byte had before.
      - ``offset_count`` was a copy of ``broadcast_offset`` one byte ahead, 14
        registers a lane on a clock that ran with every byte. The estimated
-       saving is 0.29 mW on random payload and at full load (Engine top
-       power by unit, What random payload clocks or toggles without need).
+       saving is 0.29 mW on random payload and at full load (Engine power
+       ratios, What random payload clocks or toggles without need).
        With the flag of the change above, the synthesized partition has 26
        flops fewer (2,413 against 2,439) and four clock gates more (64
        against 60). The checks are those of the first change above.
@@ -770,7 +772,7 @@ report, a review or a failing test, and is listed here with it.
      - The feeder's one gate ran in every cycle that its lane streamed and
        clocked these 16 registers, which change a few times a packet. The
        estimated saving is 0.30 mW on random payload and at full load
-       (Engine top power by unit, What random payload clocks or toggles
+       (Engine power ratios, What random payload clocks or toggles
        without need). The checks are those of the first change above.
    * - a15ab9a
      - ``coati_lane_feeder``: ``count``, ``write_index`` and ``read_index``
@@ -778,7 +780,7 @@ report, a review or a failing test, and is listed here with it.
        head beat's last byte leaves or in reset.
      - The slot pointers change in about a quarter of the cycles of a
        streaming lane. The estimated saving is 0.10 mW on random payload and
-       at full load (Engine top power by unit, What random payload clocks or
+       at full load (Engine power ratios, What random payload clocks or
        toggles without need). The checks are those of the first change
        above.
    * - a15ab9a
@@ -788,7 +790,7 @@ report, a review or a failing test, and is listed here with it.
      - The 85 ``spare`` registers sat on the ingress's one gate, which runs
        in every cycle of traffic, and are written only when a beat arrives
        behind a waiting head. The estimated saving is 0.21 mW on random
-       payload and at full load (Engine top power by unit, What random
+       payload and at full load (Engine power ratios, What random
        payload clocks or toggles without need). The checks are those of the
        first change above.
    * - a15ab9a
@@ -800,7 +802,7 @@ report, a review or a failing test, and is listed here with it.
      - The 80-bit beat bus fans out to 32 slot registers at the western
        feeders and, through the bus slice, to the eastern ones, and on random
        payload its bits toggle half the time. The estimated saving is 0.3 mW
-       on random payload and 0.08 mW at full load (Engine top power by unit,
+       on random payload and 0.08 mW at full load (Engine power ratios,
        What random payload clocks or toggles without need). With the three
        changes above, the synthesized top has 117 clock gates against 100
        and the same 8,403 flops. The checks are those of the first change
@@ -812,7 +814,7 @@ report, a review or a failing test, and is listed here with it.
      - The gate was enabled in every cycle that a byte was offered and
        clocked two registers through three clock buffers, 0.13 mW. The
        estimated saving is 0.11 mW on random payload and at full load, at a
-       cost of 0.02 mW in idle (Engine top power by unit, What random
+       cost of 0.02 mW in idle (Engine power ratios, What random
        payload clocks or toggles without need). The checks are those of
        the first change above.
    * - d051b7c
@@ -823,7 +825,7 @@ report, a review or a failing test, and is listed here with it.
        is enabled, as before, and none in the others.
      - The SRAMs' clock buffers in the partitions drew 0.69 mW in idle and
        on random payload on trial 7's final netlists, where levels 1 to 5
-       are read in 1.2% of cycles or never (Engine top power by unit, The
+       are read in 1.2% of cycles or never (Engine power ratios, The
        current RTL on a routed top). The partition's benches pass (14 of
        14), mutants 30 of 30 and 20 of 20, coverage 100% of lines and
        branches. The top's benches pass (16 of 16, workload throughput 8.00
@@ -850,7 +852,7 @@ report, a review or a failing test, and is listed here with it.
        count from. On a trial's global route of the partition without the
        kept net, ``cfg_valid`` passed an AND4 and three OR4 cells to the
        gate's enable and missed by 137.8 ps at SS; with it, ``cfg_fence``
-       passes one OR3 and meets by 10.8 ps (Engine top power by unit,
+       passes one OR3 and meets by 10.8 ps (Engine power ratios,
        Partition and SRAM clock gates). The checks are those of the row
        above.
    * - 5fe6f9f
@@ -867,7 +869,7 @@ report, a review or a failing test, and is listed here with it.
        buffers above the gates draw 0.265 mW instead of 0.366 mW a copy at
        a clock activity of 1, the registers' mean clock arrival at SS falls
        from about 365 to 308 ps, and the partition gate's enable path
-       meets by 19.3 ps (Engine top power by unit, Clock gate for the lane
+       meets by 19.3 ps (Engine power ratios, Clock gate for the lane
        credit). The partition's benches pass (14 of 14), mutants 30 of 30
        and 20 of 20, coverage 100% of lines and branches. The top's
        benches pass (16 of 16), mutants 28 of 30 and 19 of 20 with the
