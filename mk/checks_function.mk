@@ -1,7 +1,25 @@
-# Structural checks of the RTL
+# Checks of the RTL
 
 # clock-gate enables of the partition against its partition gate, in one
 # yosys process on one core
 .PHONY: check-clock-enables
 check-clock-enables:
 	$(PYTHON) scripts/check_clock_enables.py designs/coati_matcher.json --out $(BUILD)/checks/clock_enables
+
+# clock gates shut while their level is at rest, in both benches with a
+# checker bound into every gate, outside the sign-off, which refuses a bench
+# that binds
+GATE_REST_LEVELS := signoff/coati_matcher.toml signoff/coati_sme.toml
+GATE_REST_MUTANTS := held_active lane_active
+GATE_REST_JOBS := 2
+
+.PHONY: check-gate-rest check-gate-rest-mutants $(addprefix check-gate-rest-mutant-,$(GATE_REST_MUTANTS))
+check-gate-rest:
+	$(PYTHON) scripts/gate_rest.py $(GATE_REST_LEVELS) --jobs $(GATE_REST_JOBS) --out $(BUILD)/checks/gate_rest
+
+# each mutant must be caught by the checker at both levels
+check-gate-rest-mutants: $(addprefix check-gate-rest-mutant-,$(GATE_REST_MUTANTS))
+
+$(addprefix check-gate-rest-mutant-,$(GATE_REST_MUTANTS)): check-gate-rest-mutant-%:
+	$(PYTHON) scripts/gate_rest.py $(GATE_REST_LEVELS) --mutate $* --jobs $(GATE_REST_JOBS) \
+	  --out $(BUILD)/checks/gate_rest

@@ -481,3 +481,262 @@ and the check exits with status 1::
 
 The check as it stood before, which proved every gate against the partition
 gate's enable only, passes this second copy with 82 of 82 implications.
+
+Clock gates at rest
+-------------------
+
+Three mutants of the top's draw survive on commit 3f4a42e. Draw 3 holds
+``|cfg_write`` at 1 in partition 3's ``held_active``
+(``coati_matcher.sv``, line 67), and draw 11 holds ``active`` of lane 0 of
+partition 3 at 1 (``coati_lane.sv``, line 222). Both keep the partition
+gate open in cycles in which it should be shut, so they cost idle power
+and change nothing at a port. Draw 106 drops the reset of ``in_idle`` in
+lane 0 of partition 2 (``coati_lane_credit.sv``, line 74). The partition
+has 30 of 30 and 20 of 20.
+
+A check on the gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port-level bench cannot see draws 3 and 11, so a checker was tried that
+looks at the clock gates themselves. It asserts that every ICG's enable is
+low while ``scan_en`` is low and the gate's level is at rest. The design
+plan, section Clock gating, gives the rule: the partition gate is enabled
+only while a lane is offered a byte, holds anything or has not settled its
+``in_ready`` and ``in_idle``, while the hand-off queue holds a walk, during
+a configuration write or fence, and in reset. Every gate below it opens
+only inside these terms, and in idle no gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - At rest when
+   * - Partition
+     - in this cycle and the one before, ``rst_n`` is high, no
+       ``lane_in_valid``, ``report_valid``, ``handoff_valid``, ``cfg_valid``
+       or ``cfg_fence`` is high, and every ``lane_in_idle`` and
+       ``lane_in_ready`` is high. The cycle before covers the configuration
+       write, which lands one cycle after ``cfg_valid``.
+   * - Top
+     - neither reset is asserted and neither ``s_axis_tvalid`` nor
+       ``m_axis_tvalid`` has been high for 128 core cycles. The top has no
+       idle port, so this bound stands in for the longest drain. A lane can
+       hold up to seven beats (three in the ingress, four in its feeder), 56
+       cycles of bytes, before the walk through the levels, the merge and
+       the egress FIFO. The bound is an estimate and was not proved.
+
+Nothing is judged until each reset has been low at two edges, because the
+gate-level runs start from random states and one edge can find a gate's
+latch shut.
+
+The checker was bound into the ICG cell and into each level's top module
+with ``bind``, and each gate took its level's state by name from the
+nearest level above it. These are the only places that survive in the
+flattened netlists that the mutant and gate-level runs simulate. Two
+Verilator effects shaped it. Verilator resolved such an upward name to one
+instance for all gates when the two levels used different monitor modules,
+so both levels share one module. A continuous assignment read by name kept
+its random start value until its inputs changed, so the gates read only
+registers and ports of the monitor.
+
+Results
+~~~~~~~
+
+The runs below used ``signoff run CONFIG --only
+lock,design,bench,mutants,coverage -j 4`` and ``--only design,bench,gatesim
+-j 4`` at both levels. Before is commit 3f4a42e in this checkout, with the
+uncommitted changes of that time in ``doc/integration.rst``,
+``doc/plan.rst``, ``runs/coati_sme_power.rst`` and this section, none of
+which the benches read. After is a copy of the same checkout with the
+checker file added and listed among the bench files of ``design.json`` and
+``designs/coati_matcher.json``, and nothing else changed. The copy lies
+outside the checkout, so its ``lock`` check had nothing to compare. The
+gate-level runs read the netlists of the build of commit e5ff5b1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - With the checker
+   * - ``design``
+     - PASS at both levels
+     - FAIL at both levels
+   * - Bench runs passed, partition and top
+     - 11 of 11, 12 of 12
+     - 11 of 11, 12 of 12
+   * - ``gatesim``, partition and top
+     - not run
+     - 22 of 22, 24 of 24
+   * - Mutants caught, top
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Mutants caught, partition
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Lines and branches covered, top
+     - 99.40% (661 of 665), 99.16% (236 of 238)
+     - the same
+   * - Lines and branches covered, partition
+     - 100%, 100%
+     - the same
+
+The mutants run with the checker caught draws 3 and 11 in the isolated run,
+in its quiet tail::
+
+   3,all,caught,test=isolated,"rtl/coati_matcher.sv:67: '|cfg_write' stuck at 1 ...
+   11,all,caught,test=isolated,"rtl/coati_lane.sv:222: 'assign active = in_valid' stuck at 1 ...
+   [1132.000 ns] %Error: coati_gate_checks.sv:51: Assertion failed in coati_sme_tb.dut.g_column[3].u_matcher.u_partition_gate.u_icg.u_gate_check.shut_at_rest: clock gate enabled while its level is at rest
+
+The sign-off refuses the checker all the same. Its rule is that a bench
+does not reach inside the design, and ``design`` fails on every ``bind``::
+
+   FAIL  design       13 of 14 items passed, 19 s
+           fail bench/inside: 3 places where the bench reaches inside the design: tb/coati_gate_checks.sv:64 bind coati_matcher, tb/coati_gate_checks.sv:82 bind coati_sme, tb/coati_gate_checks.sv:90 bind ICGx1_ASAP7_75t_R
+
+The checker and the two bench lists were therefore not kept as bench files,
+and the sign-off runs the benches as before. Draws 3 and 11 stay survivors
+of its mutants run, for the reason given below the RTL freeze table of the
+design plan, and the mutant bars are met without them. The checker now runs
+outside the sign-off as a project check of its own, as ``make
+check-clock-enables`` does for its proof (see Project check below).
+
+Draw 106 survived the run with the checker too. The top holds a
+partition's reset for at least two edges, and the lane is empty after the
+first, so ``in_idle`` takes its reset value through ``idle_next`` before
+the reset ends, and no gate enable differs after it. Its reason below the
+RTL freeze table stands, and no practical test was found.
+
+Project check
+~~~~~~~~~~~~~
+
+The checker is kept in ``tests/gate_rest/coati_gate_checks.sv``, apart from
+the bench files that the sign-off reads, and ``scripts/gate_rest.py`` runs
+it at both levels:
+
+.. code-block:: sh
+
+   make check-gate-rest            # both benches, part of make ci
+   make check-gate-rest-mutants    # draws 3 and 11, each must be caught
+
+For each level the script builds the bench of the design file with
+Verilator (``--binary --timing``), together with the SRAM models that the
+sign-off configuration names, a model of the ICG cell from its Liberty
+function, and the checker. It runs every plusargs entry from the project
+root with ``+period_ns=1``, as the sign-off does. A run passes when its last
+bench line is ``BENCH PASS``, no line reports ``BENCH FAIL``, ``%Error`` or a
+failed assertion, the bench exits with 0, and the checker's closing lines
+show that the level was at rest and gates were judged in at least one cycle.
+Every gate prints the cycles in which it was judged and every level monitor
+its cycles at rest. ``make check-gate-rest-mutants`` writes draw 3
+(``--mutate held_active``) or draw 11 (``--mutate lane_active``) into a copy
+of the RTL, in every instance, and passes only when the checker's assertion
+fails at both levels and no run fails for another reason.
+
+The figures below come from one ``make -j3 check-gate-rest
+check-gate-rest-mutants`` on commit 3f4a42e in this checkout, with
+Verilator 5.046 and ``-j 2`` for each build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``coati_matcher``
+     - ``coati_sme``
+   * - Runs passed
+     - 11 of 11
+     - 12 of 12
+   * - Gates with a checker
+     - 79
+     - 433
+   * - Cycles at rest of the level, all runs
+     - 909 of 45,531
+     - 4,674 of 59,754
+   * - Fewest cycles at rest in one run
+     - 63
+     - 72
+   * - Gate cycles judged, all runs
+     - 909
+     - 578,791
+   * - Draw 3 caught
+     - 11 of 11 runs
+     - 12 of 12 runs
+   * - Draw 11 caught
+     - 11 of 11 runs
+     - 12 of 12 runs
+   * - Build and runs, wall time
+     - 31 s
+     - 32 s
+
+The three script runs took 1 min 4 s together, and ``make
+check-gate-rest`` alone took 40 s, on a machine loaded by other work. At
+rest the partition gate is shut, so the gates below it see no edge and are
+judged only while it is open, as in the mutant runs. The partition's runs
+therefore judged the partition gate alone. Of the top's gate cycles,
+467,472 come from ``sme:test=idle``.
+
+The check runs the first Verilator on the ``PATH`` and prints its version.
+With Verilator 5.032 of the Debian package, the top's bench fails
+``sme:test=contention`` with 430 records missing, with and without the
+checker, so the check needs the release that the sign-off uses.
+
+The script was seen to fail with a non-zero exit on these inputs, in a
+scratch copy of the checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - checker file removed, in both modes
+     - ``FAIL missing file tests/gate_rest/coati_gate_checks.sv``
+   * - no Verilator on the ``PATH``, or the top's bench file removed
+     - ``FAIL verilator is not on PATH``, ``FAIL missing file
+       tb/coati_sme_tb.sv``
+   * - draw 3 written into ``coati_matcher.sv`` itself
+     - every partition run fails on the partition gate
+   * - ``--mutate held_active`` with the assertion switched off
+     - ``mutant held_active caught by the checker in 0 of 11 runs``
+   * - ``--mutate held_active`` on RTL without the line
+     - the line was found 0 times, expected once
+   * - a checker line misspelt, or the checker's closing lines removed
+     - every run fails with an unparsed line, or with 0 level monitors and
+       0 gate checks reported
+   * - the partition's quiet bound raised to 100,000 cycles
+     - every run fails, because the level was never at rest
+
+Bad inputs
+~~~~~~~~~~
+
+The checker was seen to fail on these inputs, in scratch copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - ``coati_matcher.sv`` with ``|cfg_write`` replaced by 1 (draw 3, in
+       every partition)
+     - every partition run and every top run fails on the partition gate,
+       and in the top's ``gatesim`` all 24 items fail from every start
+   * - ``coati_lane.sv`` with ``active`` tied to 1 (draw 11, in every lane)
+     - every partition run and every top run fails on the partition gate
+   * - the top's bound lowered to 36 cycles
+     - ``sme:test=wrap`` fails on ``u_egress_fifo.u_write_gate``, a record
+       that the core writes 37 cycles after the last port activity. At 40
+       cycles and above every run passes.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+In the partition's own gate-level runs and in the top's logic the ICG cells
+are flattened into gates, so the checker saw no gate there. In the top's
+gate-level runs it saw the partitions, which are simulated from their RTL.
+Gates were not checked with ``scan_en`` high. The top's bound of 128 cycles
+rests on the estimate above and on the runs, not on a proof, and the
+partition's rule was checked only in the runs, not for every state.
