@@ -1,20 +1,8 @@
 # Matcher port budgets, functional
 
-# Every port of the partition is registered on both sides, so each budget
-# is the share of the cycle spent in the top. The figures assume, at the
-# slow corner with derates, 85 ps clock-to-output, 35 ps setup and 0.75 ps
-# per um of repeated M4/M5 wire, and take the worst of the four copies:
-#
-#   interface     top end                  wire    input      output
-#   lane_in_      lane feeder above ports   60 um  85+45=130  45+150+35=230
-#   handoff_      arbiter, middle of band  270 um  85+200=285 200+150+35=385
-#   report_       merge, east of middle    370 um  85+280=365 280+100+35=415
-#   cfg_          decoder, west end        460 um  85+345=430
-#   rst_n         reset register above     100 um  85+75=160
-#
-# The 150 and 100 ps in the outputs are the top's logic behind the port
-# (feeder enable, round-robin select, merge select). Each figure is then
-# rounded up to the next 50 ps.
+# Every port is registered on both sides, so each budget is the share of
+# the cycle that the top's wire and logic behind the port take, at SS with
+# derates, for the farthest of the four copies.
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 

@@ -1,29 +1,8 @@
-# Setup and hold repair by threshold voltage on the routed level
+# Threshold-voltage repair on the routed level
 
-# Timing misses that the routed wires show after the last repair are
-# mended by swapping cells to another threshold voltage of the same
-# footprint, so that no wire moves and the router does not run again.
-#
-# Sign-off times one corner a session, and the port budgets count from the
-# registers' mean clock arrival as they are read, so a timing pass loads
-# one corner and extracts the wires before it reads the functional
-# constraints, and reads the parasitics again after them. Extraction drops
-# the wires' patches, so a timing pass writes no database. The passes:
-#
-#   setup  at SS on 5_route.odb: swaps cells on the worst setup paths to a
-#          faster flavour until every path reaches the setup target or has
-#          no cell left to swap; lists the swaps, and, as protected, every
-#          cell on a path under the setup margin and every swapped cell.
-#   hold   at FF on 5_route.odb with the setup swaps made in the session:
-#          swaps unprotected cells on the worst hold paths to a slower
-#          flavour until every path reaches the hold margin.
-#   apply  makes both lists' swaps on 5_route.odb into 5_route_eco.odb.
-#   check  times 5_route_eco.odb at SS and stops the stage if hold misses
-#          there, or if setup is worse than the setup pass left it, or
-#          than the setup margin, by more than 1 ps: the hold swaps must
-#          not cost setup.
-#
-# A second run on the result finds nothing more to swap.
+# Swap cells to another flavour of the same footprint, so that no wire
+# moves and the router does not run again. The passes run in this order:
+# setup at SS, hold at FF, apply, and check at SS.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/lib/setup.tcl
@@ -50,7 +29,7 @@ proc write_lines {path lines} {
   close $handle
 }
 
-# the apply pass
+# Make both lists' swaps on 5_route.odb into 5_route_eco.odb.
 if {$pass eq "apply"} {
   read_db $::env(RESULTS_DIR)/5_route.odb
   set count 0
@@ -70,6 +49,10 @@ if {$pass eq "apply"} {
   exit
 }
 
+# Load one corner and extract the wires before the functional constraints
+# are read, as sign-off does, since the port budgets count from the clock
+# arrival as they are read. Extraction drops the wires' patches, so a
+# timing pass writes no database.
 set corner [dict get {setup SS hold FF check SS} $pass]
 set input [dict get {setup 5_route.odb hold 5_route.odb check 5_route_eco.odb} $pass]
 if {[info exists ::env(PLATFORM_TCL)]} {
@@ -103,7 +86,9 @@ proc worst {side} {
 }
 say [format "%s pass at %s: setup %.1f ps, hold %.1f ps" $pass $corner [worst max] [worst min]]
 
-# the check pass
+# Stop the stage if hold misses at SS, or if setup is more than 1 ps worse
+# than the setup pass left it or than the setup margin: hold swaps must not
+# cost setup.
 if {$pass eq "check"} {
   set reached [string trim [lindex [read_lines $setup_result] 0]]
   set floor [expr {min($setup_margin, $reached) - 1.0}]
@@ -220,6 +205,8 @@ proc swap_paths {side threshold direction protected} {
   return $swaps
 }
 
+# Swap the worst setup paths to faster flavours up to the setup target,
+# and protect every swapped cell and every cell on a path under the margin.
 if {$pass eq "setup"} {
   set swaps [swap_paths max $setup_target faster [dict create]]
   write_lines $setup_list $swaps
@@ -241,7 +228,8 @@ if {$pass eq "setup"} {
   exit
 }
 
-# the hold pass, with the setup swaps made first
+# Swap unprotected cells of the worst hold paths to slower flavours up to
+# the hold margin, with the setup swaps made first.
 foreach line [read_lines $setup_list] {
   lassign $line name from to
   replace_cell [get_cells $name] $to
