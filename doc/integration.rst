@@ -66,15 +66,51 @@ judge them against the partition's layout. The project's flat timing check
 does. ``make flat-timing`` (``scripts/flat_timing.tcl``) times both final
 netlists flat, with the partition's SPEF read under each of its four
 instance paths, in both modes at SS and FF, and the partition alone beside
-them. Run it again whenever either level's views change. The views
-state each output's latest clock-to-output, since ``write_timing_model``
-writes one table for each arc; hold on a path that a partition launches
-therefore reads about 15 ps better through a view than flat
-(report_data[16] at FF: 204.6 ps in the view, 188.7 ps at the earliest).
-From commit e5ff5b1 the top's hold repair keeps 15 ps more margin on
-those paths, and flat timing passes (section Known limits and open
-items); in the release build it missed by 1.0 ps. The views state
+them. Run it again whenever either level's views change. The views state
 nominal delays; the top applies its own derates to them.
+
+Earliest and latest arrival at the outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` writes one clock-to-output table for each output,
+at the latest arrival. Every Liberty view of both levels therefore states
+the latest arrival, and hold on a path that the level launches reads better
+through the view than through the level's own netlist, by up to the spread
+between the earliest and the latest arrival at that output. The session that
+writes each view lists both arrivals of every output bit beside it
+(``LEVEL_CORNER.arrivals.csv`` in ``build/handoff/LEVEL/``), at the
+constraints' output load and with the clock's source latency at zero, as in
+the view. ``make arrival-gaps`` tables them by output group. At FF, in the
+build of commit e5ff5b1 (the same layouts as release 1.1):
+
+=================  ====  ==============  ============  ==================
+Output group       Bits  Earliest (ps)   Latest (ps)   Largest spread of
+                                                       one bit (ps)
+=================  ====  ==============  ============  ==================
+``coati_sme``
+``m_axis_tdata``   64    123.5           154.5         20.5
+``m_axis_tvalid``  1     156.1           183.3         27.2
+``m_axis_tlast``   1     constant        constant      none
+``s_axis_tready``  1     347.0           421.9         74.9
+``scan_out``       10    268.8           594.6         81.1
+``coati_matcher``
+``report_data``    164   186.7           222.1         14.6
+``report_valid``   2     208.8           253.7         16.1
+``handoff_data``   57    189.2           268.6         16.9
+``handoff_valid``  1     239.9           258.0         18.1
+``lane_in_ready``  2     209.9           243.9         19.8
+``lane_in_idle``   2     199.4           212.0         12.1
+``scan_out``       2     203.1           229.5         11.3
+=================  ====  ==============  ============  ==================
+
+When you time hold at the engine's outputs with its views, either take
+the earliest arrival of each output from ``coati_sme_FF.arrivals.csv``, or
+keep at least the group's spread above as hold margin at the register that
+captures it. The top does the latter for its partitions: its hold pass
+(``flow/coati_sme/vt_hold.tcl``) takes the paths that a partition launches
+to its own margin of 8 ps plus the largest spread in the partition's FF
+list, rounded up (20 ps, from ``lane_in_ready[1]``). Flat timing of both
+final netlists remains the judge of the top's hold across the partitions.
 
 The SRAM macros (``fakeram7_256x32``, ``fakeram_256x64`` and
 ``fakeram7_2048x39``) have typical-only timing views and no power views.

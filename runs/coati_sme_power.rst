@@ -16,6 +16,68 @@ tree above its gates, which runs in every cycle of random payload as in
 idle. The records below run from the newest measurement to the first, and
 the earlier logbook is in the git history of this file.
 
+Full load as the specification defines it
+-----------------------------------------
+
+The requirements define full load as a stream on which every lane walks all
+local levels and the deep levels take a walk every cycle. The earlier
+``workload`` stream fell short of that in two ways. Its payload came from
+the three letters "abc", so the byte path's registers changed 0.10 to 0.13
+of their bits per cycle against about 0.5 on random payload. Its survivors
+ended at levels 6 to 9 in a fixed mix, so deep levels 7 to 9 took a walk in
+74%, 49% and 24% of the cycles. Full load was therefore understated, and
+both ratios with it.
+
+Commit 81df07a builds the stream anew (``model/gen_cases.py``, class
+``Workload``; ``tests/README.rst``, section Full-load workload). Each
+lane's payload is one cyclic order of all 256 byte values, chosen so that
+every bit of every payload register changes in at least half of the steps.
+Every survivor walks to level 9. Level 9 reads its node without a label
+compare, so the survivors that are to make no record there have their
+level 9 word written with the match flag clear, which keeps records at 0.6
+a cycle, within what egress carries. The random-payload and idle runs keep
+the letter set. The counts below are from the engine's bench on RTL over
+the power window of 1,280 cycles (``scripts/workload_stats.py``).
+
+======================================  ==============  ============  ==============
+Per ``core_clk`` cycle                  Earlier stream  New stream    Random payload
+======================================  ==============  ============  ==============
+Level 0 and 1 SRAM enables              8.000, 8.000    8.000, 8.000  8.000, 0.095
+Level 2 to 5 SRAM enables               7.969 to 7.873  same          0
+Deep level 6 and 7 walks                0.981, 0.737    0.978, 0.975  0
+Deep level 8 and 9 walks                0.487, 0.242    0.970, 0.965  0
+Records into the egress FIFO            0.605           0.611         0
+Ingress registers, bit changes          0.130           0.564         0.499
+Lane feeder output and lane input byte  0.102           0.527         0.502
+Level 1 to 5 node index                 0.11 to 0.44    0.52 to 0.53  0.002 at most
+Deep level stage bytes                  0.064           0.522         0
+======================================  ==============  ============  ==============
+
+On the final netlists and wires of the build of commit e5ff5b1, full load
+rises by 3.25 mW. The byte path takes 1.65 mW of it (ingress 0.56, lane
+feeders 0.58, lane inputs 0.36, root stages 0.15), the local levels and
+gathering pipelines 0.96 mW, the hand-off queues and arbiter 0.44 mW and the
+deep levels 0.23 mW (``make power-by-unit``).
+
+==================================  ==============  ==============
+Standard-cell power, mW             Earlier stream  New stream
+==================================  ==============  ==============
+Engine, full load                   20.529          23.775
+Engine, random payload              8.488 (41.3%)   8.488 (35.7%)
+Engine, idle                        2.540 (12.4%)   2.540 (10.7%)
+Partition bench, full load          2.002           2.427
+Partition bench, random run         56.5%           46.6%
+==================================  ==============  ==============
+
+The random-payload run loads the letter set, on which random bytes start a
+walk on 3 byte values in 256. Which pattern set partial load should load is
+not stated in the requirements, and the choice moves the ratio across its
+limit. With the full-load set loaded instead, every root entry is valid,
+every random byte reads level 1, and random payload draws 10.682 mW, 44.9%
+of full load. That run used a scratch copy with only the random-payload
+case regenerated and is not part of the project's checks. The item stays
+in ``signoff/pending`` for that reason.
+
 Final netlists of both levels
 -----------------------------
 
