@@ -41,11 +41,15 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no logic that test mode holds; its clock gates take scan_en"
 
+# Power of the workload run's steady stream, as make power-ratios finds it:
+# from the first offered byte to the end of the stream, less 10% at each
+# end. The whole run would count the configuration writes before it.
 [power]
 workload = "test=workload"
+from_ns = 1792
+to_ns = 3788
 
-# Port budgets of the partition, derived from the top's wiring in
-# constraints/coati_matcher/interfaces.sdc
+# Port budgets of the partition, from the top's wiring to each interface
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

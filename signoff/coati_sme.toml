@@ -75,8 +75,12 @@ what = "constant_output"
 names = ["m_axis_tlast"]
 reason = "each match record is a one-beat packet, so TLAST is high with every record"
 
+# Power of the workload run's active span, which the bench prints, so
+# that the configuration beats before it don't count.
 [power]
 workload = "test=workload"
+from_ns = "active_start_ns"
+to_ns = "active_end_ns"
 
 # Test ports in functional operation: scan_en and test_mode are held by
 # case analysis, and the chains are unused, so scan_in is held still and
