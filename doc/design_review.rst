@@ -301,9 +301,10 @@ stays in ``signoff/pending``.
        final netlist under tree-step variants of the top (40.9% and 12.7%,
        ``runs/coati_sme_power.rst``, section Delays below the gates);
        ``make power-ratios`` on the final netlists of both levels, build
-       of commit af6155e: 41.3% and 12.4%, and release build: 41.4% and
-       12.4%, still a miss
-       (``signoff/pending``)
+       of commit af6155e: 41.3% and 12.4%, and release 1.0: 41.4% and
+       12.4%, a miss on the earlier full load; release 1.1 on the full
+       load of commit 81df07a: 35.7% and 10.7%, met, but 44.9% with the
+       full-load pattern set loaded (R-2, ``signoff/pending``)
    * - S-10
      - One reset flop drives all four partitions across the band.
      - Minor
@@ -358,4 +359,105 @@ stays in ``signoff/pending``.
        clock pin's lumped load) were wrong.
      - ``make flat-timing`` on the clean builds of commits 7974bf7 and
        b6e0898 and on the build of commit e5ff5b1
-       (``runs/coati_sme_backend.rst``, ``runs/release_1_0.rst``)
+       (``runs/coati_sme_backend.rst``, ``runs/release_1_0.rst``); the
+       release 1.1 build passes with the same +0.8 ps
+       (``runs/release_1_1.rst``)
+
+Review of release 1.0
+---------------------
+
+These findings come from the records of release 1.0 (commit b6e0898) and of
+the clean build of commit 34efda0. Each is covered by the release 1.1 build
+of commit 44e9bea unless the row says otherwise
+(``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - R-1
+     - The workload run was lighter than the specification's full load. Its
+       payload over "abc" changed 0.10 to 0.13 of the byte path's bits per
+       cycle against about 0.5 on random payload, and deep levels 7 to 9
+       took a walk in 74%, 49% and 24% of cycles. Both power ratios and the
+       IR maps divided by too little.
+     - Serious
+     - New full-load stream (commit 81df07a): a cyclic order of all 256
+       byte values with every payload bit changing in at least half of the
+       steps, and every survivor walking to level 9, with silent level 9
+       nodes holding records at 0.6 a cycle.
+     - ``scripts/workload_stats.py`` on the RTL bench (bit changes 0.53,
+       deep walks 0.965 to 0.978 a cycle); ``tests/model/test_workload.py``;
+       both benches in the sign-off runs; ``make power-ratios``,
+       ``make ir-maps`` and the sign-off's power and ir checks
+   * - R-2
+     - Random payload loads the letter set, on which random bytes start a
+       walk on 3 byte values in 256. With the full-load set loaded, every
+       byte reads level 1 and random payload draws 44.9% of full load.
+     - Serious
+     - Open. The requirements do not say which pattern set partial load
+       loads. The item stays in ``signoff/pending`` with both figures.
+     - ``scripts/power_ratios.py`` and ``scripts/power_by_unit.py`` on
+       the final netlists of the release 1.1 build (and before it of the
+       build of commit e5ff5b1) with the random-payload case regenerated
+       from the full-load set, in a scratch copy: 44.9% in both
+       (``runs/coati_sme_power.rst``, section Random payload on the
+       full-load pattern set)
+   * - R-3
+     - The views state each output's latest clock-to-output, so hold on
+       paths that a level launches reads optimistic through its views: up
+       to 19.8 ps at the partition's outputs and 74.9 ps at
+       ``s_axis_tready`` and 81.1 ps at ``scan_out`` of the engine, at FF.
+     - Serious
+     - Each view session lists both arrivals of every output beside the
+       view, ``make arrival-gaps`` tables them, the top's hold pass takes
+       its extra margin from the largest spread in the partition's list,
+       and the integration guide gives the spread of every output group
+       (commit 3d620fa).
+     - ``make arrival-gaps`` and ``make flat-timing``, release 1.1 build
+   * - R-4
+     - ``make power-ratios-matcher`` failed the make on the partition's own
+       bench, whose ratios are for reading only, so every release build
+       ended in a failure that was read past.
+     - Minor
+     - The target states its ratios with ``--report-only`` and fails only
+       when it can't measure them (commit 6957059).
+     - Release 1.1 build (make exited 0; 46.6% and 0.9% printed for
+       reading); the script still fails on a missing netlist
+   * - R-5
+     - ``make flat-timing`` printed the partition alone in shift mode at SS
+       with hold -214.6 ps, where the partition's sign-off reads +26.6 ps.
+       The constraints held ``scan_en`` at the port, which shuts every gate
+       for the timer, so the port delays found no clocked register and
+       counted from an ideal clock.
+     - Minor
+     - Flat timing holds ``scan_en`` at the flops' scan enables as the
+       constraints set it (commit 6957059).
+     - ``make flat-timing`` on the final netlists of the build of commit
+       e5ff5b1 and of the release 1.1 build: +26.6 ps
+   * - R-6
+     - Two of the top's surviving mutants (draws 3 and 11) keep a clock
+       gate open, which no functional check sees.
+     - Minor
+     - A checker on every ICG cell and each level's top module asserts that
+       a gate is shut while its level is at rest. The sign-off refuses a
+       bench file that binds into the design, so it runs as a project check
+       (commit bfd99c2). Draw 106 keeps its written reason.
+     - ``make check-gate-rest`` (in continuous integration) and ``make
+       check-gate-rest-mutants`` (``runs/verification.rst``, section Clock
+       gates at rest)
+   * - R-7
+     - The sign-off's power and drop checks averaged the whole workload run,
+       configuration writes included. With the new stream's longer
+       configuration, the partition's sign-off power fell to 24.88 mW,
+       against 36.10 mW over its stream.
+     - Minor
+     - Both levels' sign-off configurations take the steady stream: the
+       top the active span that its bench prints, the partition the window
+       that ``make power-ratios`` finds (commit 44e9bea).
+     - Both levels' sign-off power and ir checks, release 1.1 build

@@ -7,9 +7,10 @@ holds four copies of the hardened matcher partition ``coati_matcher`` along
 its south edge. It takes payload and configuration as a 64-bit AXI4-Stream
 on ``core_clk`` at its west edge and sends match records on ``egress_clk`` at
 its east edge. The ports and their behaviour are specified in
-``doc/interface.rst`` and the design in ``doc/plan.rst``. The design is not
-signed off (``README.rst``, section Closed and open), so the views and figures on
-this page come from the best layouts so far.
+``doc/interface.rst`` and the design in ``doc/plan.rst``. The views and figures on this page come from the
+release 1.1 build (commit 44e9bea, ``runs/release_1_1.rst``) unless a row
+says otherwise. One requirement is open: the random-payload power ratio
+on the full-load pattern set (section Known limits and open items).
 
 Hand-off views
 --------------
@@ -81,7 +82,7 @@ writes each view lists both arrivals of every output bit beside it
 (``LEVEL_CORNER.arrivals.csv`` in ``build/handoff/LEVEL/``), at the
 constraints' output load and with the clock's source latency at zero, as in
 the view. ``make arrival-gaps`` tables them by output group. At FF, in the
-build of commit e5ff5b1 (the same layouts as release 1.1):
+release 1.1 build (every corner in ``runs/arrival_gaps.rst``):
 
 =================  ====  ==============  ============  ==================
 Output group       Bits  Earliest (ps)   Latest (ps)   Largest spread of
@@ -259,7 +260,7 @@ domain is then reset synchronously, and the partitions get their
    values. ``core_rst_n`` sets every lane enable to 1.
 
 In the four-state reset simulation of the top (``make coati_sme-four-state``
-on the final layouts of the release build, ``runs/release_1_0.rst``),
+on the final layouts of the release build, ``runs/release_1_1.rst``),
 ``s_axis_tready`` and ``m_axis_tvalid`` are known from reset cycle 4 and
 ``m_axis_tlast`` is 1 throughout.
 
@@ -285,12 +286,11 @@ count, is given below.
 =================================================  ===================  =========================================================
 Registers                                          Arrival at SS (ps)   Run
 =================================================  ===================  =========================================================
-All ``core_clk`` flops                             399.5 to 534.4       ``make flat-timing``, final layouts of the build of commit
-                                                                        7974bf7, whose tree the release build repeats
-                                                                        (``runs/coati_sme_backend.rst``)
-Partitions 0, 1 and 2, ``core_clk`` flops          about 399 to 485     same run
-Partition 3, ``core_clk`` flops                    latest of all        same run; its clock pin is the farthest from the port
-Top, ``egress_clk`` flops                          157 to 172           same run
+All ``core_clk`` flops                             399.5 to 534.4       ``make flat-timing``, final layouts of the release build
+Partitions 0, 1 and 2, ``core_clk`` flops          399.5 to 484.9       same run
+Partition 3, ``core_clk`` flops                    468.4 to 534.4       same run; its clock pin is the farthest from the port
+Top, ``core_clk`` flops                            424.2 to 509.7       same run
+Top, ``egress_clk`` flops                          155.4 to 171.9       same run
 Partition alone, insertion delay and skew          285 (view), 66       partition's routed view and flat timing of it alone
 =================================================  ===================  =========================================================
 
@@ -357,9 +357,8 @@ eastern ones (``scripts/scan_stitch.tcl``). Chain 8 holds the top's
 ===================  ================================  ==========================================================
 Chains               Flops                             Record
 ===================  ================================  ==========================================================
-0 to 7               1,228 (chain 0) and 1,185         ``make coati_sme-scan-shift``, final layouts of the build
-                     (chain 1) of each partition       of commit 08a8470 with the top of commit 44d437f
-                                                       (``runs/coati_sme_backend.rst``)
+0 to 7               1,228 (chain 0) and 1,185         ``make coati_sme-scan-shift``, final layouts of the release
+                     (chain 1) of each partition       build (``runs/release_1_1.rst``)
 8                    8,303                             same run
 9                    100                               same run
 ===================  ================================  ==========================================================
@@ -399,21 +398,19 @@ are estimates.
 =========================================  ===========  ===============  =============  ==============================================================
 Power, typical corner, 1 GHz (mW)          Full load    Random payload   Idle           Run
 =========================================  ===========  ===============  =============  ==============================================================
-Standard cells, engine                     20.53        8.49 (41.4%)     2.54 (12.4%)   ``make power-ratios`` on the final netlists of both levels with
-                                                                                        their SPEF, release build (``runs/release_1_0.rst``)
-Of it, clock tree and clock pins           9.40         4.41             2.21           same run
-Of it, each partition copy                 2.00                                         same run
-SRAMs, engine (estimate)                   73.0         8.1              0              same run
-Standard cells, engine, build af6155e      20.53        8.48 (41.3%)     2.54 (12.4%)   same check (``runs/coati_sme_power.rst``, section Final netlists
-                                                                                        of both levels, with the unit breakdown)
-Standard cells, engine, previous top       20.58        8.52 (41.4%)     2.59 (12.6%)   same check, build of commit 08a8470 with the top of commit
-                                                                                        44d437f (same record)
-Standard cells, synthesized netlists       8.18         36.3%            6.2%           ``scripts/power_ratios.py --partition`` on commit a15ab9a,
-                                                                                        no parasitics or clock trees (``doc/plan.rst``, RTL freeze)
-Sign-off power of the top (estimate)       140.8                                        top's sign-off run, release build; 132.1 of it in
+Standard cells, engine                     23.78        8.49 (35.7%)     2.54 (10.7%)   ``make power-ratios`` on the final netlists of both levels with
+                                                                                        their SPEF, release build (``runs/coati_sme_power.rst``)
+Of it, clock tree and clock pins           9.39         4.41             2.21           same run
+Of it, each partition copy                 2.44                                         same run; 2.425 to 2.448 by copy
+SRAMs, engine (estimate)                   75.2         8.1              0              same run
+Standard cells, random payload on the      23.78        10.68 (44.9%)                   ``scripts/power_ratios.py`` on the same netlists, scratch run
+full-load pattern set                                                                   (``runs/coati_sme_power.rst``), not a project check
+Standard cells, earlier full load          20.53        8.49 (41.3%)     2.54 (12.4%)   same check, build of commit e5ff5b1, before the full-load
+                                                                                        stream of commit 81df07a
+Sign-off power of the top (estimate)       172.7                                        top's sign-off run, release build; 158.7 of it in
                                                                                         macros (SRAMs and the partitions' views)
-Sign-off power of a partition (estimate)   29.4, of it                                  partition's sign-off run in the build of commit 08a8470
-                                           27.7 SRAMs
+Sign-off power of a partition (estimate)   36.1, of it                                  partition's sign-off run, release build
+                                           33.7 SRAMs
 =========================================  ===========  ===============  =============  ==============================================================
 
 The SRAMs' clocks also run in idle. Their Liberty charges 1.345 pJ on every
@@ -424,64 +421,51 @@ Power).
 ==============================================  ================================  ======  ===========================================================
 Static drop (estimates)                         Worst drop                        Limit   Run
 ==============================================  ================================  ======  ===========================================================
-Partition, sign-off, full load                  0.125% (0.87 mV), worst rail      0.4%    partition's sign-off run, release build
-                                                                                          (``runs/release_1_0.rst``)
-Top, sign-off, full load (140.8 mW)             0.991% (6.94 mV)                  2.0%    top's sign-off run, release build
-Top and partition, own maps, full load, each    VSS 1.001% (7.01 mV),             2.4%    ``make ir-maps``, same build
-partition copy at its pins plus its own drop    VDD 0.906% (6.34 mV)
-Top, own maps, 1.25 x full load, worst node     VSS 1.10% (7.67 mV), VDD 0.99%;   3.0%    same run
+Partition, sign-off, full load (36.1 mW)        0.128% (0.894 mV), worst rail     0.4%    partition's sign-off run, release build
+Top, sign-off, full load (172.7 mW)             1.075% (7.53 mV)                  2.0%    top's sign-off run, release build
+Top and partition, own maps, full load, each    VSS 1.193% (8.35 mV),             2.4%    ``make ir-maps``, same build
+partition copy at its pins plus its own drop    VDD 1.065% (7.45 mV)
+Top, own maps, 1.25 x full load, worst node     VSS 1.33% (9.32 mV), VDD 1.19%;   3.0%    same run
 (at a partition pin), and the partition's own   partition 0.16% (1.12 mV); both
-at 1.25 x                                       levels at most 1.26%
+at 1.25 x                                       levels at most 1.49%
 ==============================================  ================================  ======  ===========================================================
 
 The maps are ``runs/coati_sme_ir_vdd.png`` and ``runs/coati_sme_ir_vss.png``
 for the top and ``runs/coati_matcher_ir_vdd.png`` and
 ``runs/coati_matcher_ir_vss.png`` for the partition, drawn by ``make
 ir-maps`` (``scripts/ir_map.py``) on the final layouts of the release
-build (the partition's map from the build of commit af6155e, whose
-partition is the same), with the workload's power. The partition's map is at 1.25
+build, with the workload's power. The partition's map is at 1.25
 times its full load.
 
 Known limits and open items
 ---------------------------
 
-The items of ``signoff/pending`` come first.
+The item of ``signoff/pending`` comes first.
 
-* Flat timing. On the release build, flat timing of both final netlists
-  misses hold at FF by 1.0 ps, in functional and shift modes, on one path
-  from partition 2's ``report_data[16]`` into the top's report merge,
-  which sign-off reads at +13.3 ps through the partition's view. From
-  commit e5ff5b1 it passes in both modes at SS and FF, with hold +0.8 ps
-  at FF on a path from partition 2's ``handoff_data[19]`` that has no
-  cell between the partition and the register (build of commit e5ff5b1,
-  ``runs/coati_sme_backend.rst``; not yet from a clean checkout). If you
-  time the engine with the views, keep about 15 ps of hold margin on the
-  paths leaving a partition, or time it flat.
-* Power ratios. Random payload draws 41.4% of full load's standard-cell
-  power against 40%, and idle 12.4% against 15%, on the final netlists of
-  both levels with their extracted wires. Each partition is clocked
-  through a gate at its port that shuts its whole tree while it holds
-  nothing, each SRAM through a gate of its own, and the top's tree keeps
-  its balance delays below the gates where the enables allow. What is left
-  on random payload is the top's tree above its gates, which runs in every
-  cycle.
+* Power ratio on random payload. On the final netlists of both levels
+  with their extracted wires, random payload draws 35.7% of full load's
+  standard-cell power and idle 10.7%, within 40% and 15%, with the letter
+  set loaded that the random-payload run uses. The requirements do not
+  fix the pattern set of partial load, and with the full-load set loaded
+  random payload draws 44.9%: every random byte opens the lane input's
+  gate and reads level 1, and the broadcast byte drives the compares of
+  levels 2 to 5 and the gathering pipelines, which hold no walk
+  (``runs/coati_sme_power.rst``). If your traffic meets a pattern set
+  that matches most first bytes, plan for the higher figure.
 
 Further limits:
 
-* Release 1.0 is commit b6e0898. Both levels read SIGNOFF PASS with
-  ``--release`` on its build from a clean checkout; the two items above
-  are own checks that miss there, so the engine is not signed off against
-  its requirements. Commit e5ff5b1 changes only the top's final
-  threshold-voltage swaps (208 more, on paths leaving the partitions); its
-  build reads SIGNOFF PASS at both levels and passes flat timing, and the
-  power ratio still misses.
+* Release 1.0 (commit b6e0898) missed flat-timing hold by 1.0 ps at FF;
+  release 1.1 passes flat timing with hold +0.8 ps at FF on a path from
+  partition 2's ``handoff_data[19]`` that has no cell to swap. If you time
+  the engine with the views, keep the spreads of section Earliest and
+  latest arrival at the outputs as hold margin, or time it flat.
 * The partition's routed timing views before commit 1a6a3f8 had been timed
   without their wires (section Hand-off views). Views handed off from
   earlier builds are wrong at the partition's outputs and clock tree; use
   only views written from commit 1a6a3f8 on.
 * Partition 3's clock pin is the farthest from the ``core_clk`` port, and
-  its registers are clocked latest of all at SS (up to 534.4 ps in the
-  build of commit 7974bf7).
+  its registers are clocked latest of all at SS (up to 534.4 ps).
 * The abstract does not show the keep-out as free. The top's abstract of
   the last hand-off obstructs M1 to M9 over the whole outline.
 * The SRAM cells are empty in the GDS, since the kit has no layout for its

@@ -2,21 +2,24 @@ Matcher sign-off runs
 =====================
 
 The partition is signed off by ``signoff run signoff/coati_matcher.toml`` on
-its routed layout (``make coati_matcher-signoff``). Its files have not
-changed since the build of commit 08a8470, and the release build repeats
-that build's figures and passes ``--release`` with 29 checks. Setup is
-+28.5 ps at SS, and hold +7.9 ps at FF, +16.4 ps at TT and +26.6 ps at SS.
-The port registers lie within 27.0 ps of their mean, the clock skew is
-59.9 ps and the insertion 265 ps at SS (285.4 ps of tree in the routed SS
-view). The drop is 0.125% (0.87 mV) at 29.4 mW, both estimates with the
-SRAMs' Liberty power, and the die is 18,665 um2 against the locked goal of
-17,900 to 18,700 um2. Scan shift (chains of 1,228 and 1,185 flops) and the
-four-state reset check pass.
+its routed layout (``make coati_matcher-signoff``). Its layout has not
+changed since the build of commit 08a8470. The release 1.1 build (commit
+44e9bea) repeats that layout and its timing, and passes ``--release`` with
+29 checks. Setup is +28.5 ps at SS, and hold +7.9 ps at FF, +16.4 ps at TT
+and +26.6 ps at SS. The port registers lie within 27.0 ps of their mean,
+the clock skew is 59.9 ps and the insertion 265 ps at SS (285.4 ps of tree
+in the routed SS view). Power and drop moved with the full-load workload
+of commit 81df07a and the stream window of commit 44e9bea: 36.10 mW and a
+drop of 0.128% (0.894 mV), both estimates with the SRAMs' Liberty power.
+The die is 18,665 um2 against the locked goal of 17,900 to 18,700 um2.
+Scan shift (chains of 1,228 and 1,185 flops) and the four-state reset
+check pass.
 
 ===========================  ===================================  ========  =======  ======  =====
 Run (layout's commit)        Result                               Setup SS  Hold FF  Drop    mW
 ===========================  ===================================  ========  =======  ======  =====
-Release build (b6e0898)      PASS, 27 checks, 29 with --release   +28.5     +7.9     0.125%  29.4
+Release 1.1 (44e9bea)        PASS, 27 checks, 29 with --release   +28.5     +7.9     0.128%  36.1
+Release 1.0 (b6e0898)        PASS, 27 checks, 29 with --release   +28.5     +7.9     0.125%  29.4
 Build of commit 08a8470      PASS, 27 checks                      +28.5     +7.9     0.125%  29.4
 Trial (5fe6f9f)              FAIL, clocks and record              +38.8     +5.9             29.5
 Ninth (9ef0271)              PASS, 27 checks                      +84.5     +6.5     0.117%  35.8

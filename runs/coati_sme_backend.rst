@@ -5,23 +5,28 @@ The top (``coati_sme``) is built from its placed database through scan
 stitching, the designed clock tree, global and detailed routing, and a final
 stage that swaps threshold-voltage flavours on the routed database without
 new routing (``make coati_sme-final``). It is timed on the partition's
-routed views. The latest figures are those of the release build (release
-1.0, commit b6e0898) and of the build of commit e5ff5b1, which adds hold
-swaps to the same layout.
+routed views. The latest figures are those of the release 1.1 build
+(commit 44e9bea, ``runs/release_1_1.rst``), a clean build whose layout
+repeats that of the build of commit e5ff5b1, and of release 1.0 (commit
+b6e0898).
 
 ==========================================  =============================  =============================
-Figure                                      Release build (b6e0898)        Build of commit e5ff5b1
+Figure                                      Release 1.0 (b6e0898)          Release 1.1 (44e9bea)
 ==========================================  =============================  =============================
 Sign-off in the build                       SIGNOFF PASS, 28 checks        SIGNOFF PASS, 28 checks
-``signoff run --release``                   SIGNOFF PASS, 30 checks        SIGNOFF PASS, 29 checks
+``signoff run --release``                   SIGNOFF PASS, 30 checks        SIGNOFF PASS, 30 checks
 Setup WNS at SS, TT, FF (ps)                +11.6 at SS                    +11.6, +104.8, +154.7
 Hold WNS at FF, TT, SS (ps)                 +8.0 at FF                     +8.0, +14.6, +22.2
 Flat timing, setup SS and hold FF (ps)      +11.1, -1.0 (a miss)           +11.1, +0.8
-Final-stage swaps, setup and hold           4 and 2                        4 and 2, then 208
-Sign-off power, static drop                 140.8 mW, 0.991% (6.94 mV)     140.84 mW, same layout
-Placed cells, die, hold buffers             34,029, 160,876 um2, 1,255     same layout
-Power ratios, random payload and idle       41.4% (a miss), 12.4%          41.3% (a miss), 12.4%
+Final-stage swaps, setup and hold           4 and 2                        4 and 2, then 208 at 28 ps
+Sign-off power, static drop                 140.8 mW, 0.991% (6.94 mV)     172.7 mW, 1.075% (7.53 mV)
+Placed cells, die, hold buffers             34,029, 160,876 um2, 1,255     the same
+Power ratios, random payload and idle       41.4% (a miss), 12.4%          35.7%, 10.7% (new full load)
 ==========================================  =============================  =============================
+
+The build of commit e5ff5b1 gave release 1.1's timing on the same layout,
+with 208 swaps at a margin of 23 ps; the release's hold pass takes 28 ps
+from the partition's arrival list and makes the same swaps.
 
 The release build's other corners are those of the build of commit 7974bf7,
 whose layout it repeats (setup +104.8 ps at TT and +154.7 ps at FF, hold

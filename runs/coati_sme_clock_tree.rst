@@ -6,8 +6,10 @@ section Clock trees. The scan stage splits the large clock gates and places
 each copy at its registers' middle. The tree builder takes the gates as
 sinks, and the step then balances the gated branches, hangs every partition
 and SRAM clock pin and every early group of ungated registers on a branch
-built to its wanted arrival, and buffers slow clock pins. The release build
-repeats the tree of the build of commit 7974bf7.
+built to its wanted arrival, and buffers slow clock pins. Both release
+builds (commits b6e0898 and 44e9bea) repeat the tree of the build of
+commit 7974bf7. The figures below are release 1.1's, but for the
+last row, an estimate at the tree step.
 
 ===============================================  ===========================  =================
 Current tree (release build unless stated)       Value                        Limit or aim
@@ -15,8 +17,8 @@ Current tree (release build unless stated)       Value                        Li
 Port registers against their mean at SS          within 30.3 ps               50 ps
 Clock skew, clock pin slew                       79.9 ps, at most 43.6 ps     slew 60 ps
 Hold buffers (after the tree, at global route)   1,255 (1,046, 209)           aim 10 times fewer
-Top flops at SS, flat (build of af6155e)         418.4 to 497.7 ps            aim 50 ps spread
-Partition flops at SS, flat (same build)         400.3 to 527.8 ps
+Top flops at SS, flat (release 1.1)              424.2 to 509.7 ps            aim 50 ps spread
+Partition flops at SS, flat (same build)         399.5 to 534.4 ps
 Partition 3's clock pin, estimated wires         58.6 ps late                 25 ps
 ===============================================  ===========================  =================
 

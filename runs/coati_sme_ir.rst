@@ -11,15 +11,18 @@ power views.
 ==============================================  =====================  =====  ================
 Drop at full load                               Worst                  Limit  Run
 ==============================================  =====================  =====  ================
-Top, sign-off ``ir`` (140.8 mW)                 0.991% (6.94 mV)       2.0%   release build
-Partition, sign-off ``ir``                      0.125% (0.87 mV)       0.4%   release build
-Each partition copy, its pins and its own drop  1.001% (VSS, 7.01 mV)  2.4%   ``make ir-maps``
+Top, sign-off ``ir`` (172.7 mW)                 1.075% (7.53 mV)       2.0%   release 1.1
+Partition, sign-off ``ir`` (36.1 mW)            0.128% (0.894 mV)      0.4%   release 1.1
+Each partition copy, its pins and its own drop  1.193% (VSS, 8.35 mV)  2.4%   ``make ir-maps``
 ==============================================  =====================  =====  ================
 
 The maps (``make ir-maps``) are ``coati_sme_ir_vdd.png`` and
-``coati_sme_ir_vss.png`` in this folder, drawn in the release build. The
-lines below are from the build of commit af6155e, and the release build gave
-the same 1.001%:
+``coati_sme_ir_vss.png`` in this folder, drawn in the release 1.1 build on
+the full load of commit 81df07a. There, at 1.25 times full load, the top's
+worst node is 9.32 mV (1.33%, VSS, at a partition pin) and the partition's
+own 1.12 mV (0.16%), 1.49% together against 3%. The lines below are from
+the build of commit af6155e, on the earlier full load, which read 1.001%
+for the worst copy:
 
 .. code-block:: text
 

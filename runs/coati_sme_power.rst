@@ -10,11 +10,78 @@ estimated beside them from the requirements' figures, scaled by their enable
 rates. Glitches are not counted. The check failed, as it should, on a
 tighter idle limit and on an activity file with 40% of its cells removed.
 
-Idle meets its limit of 15% of full load, and random payload misses its
-limit of 40% in every build so far. The part that is left is the top's clock
-tree above its gates, which runs in every cycle of random payload as in
-idle. The records below run from the newest measurement to the first, and
-the earlier logbook is in the git history of this file.
+On the full load that the requirements define (commit 81df07a), the
+release 1.1 build (commit 44e9bea) gives idle 10.7% and random payload
+35.7% of full load, both within their limits. Against the earlier, lighter
+full load the same design read 12.4% and 41.3%, a miss. Random payload
+loads the letter set; with the full-load pattern set loaded it draws
+44.9% (10.682 mW), and since the requirements do not fix that pattern set the
+item stays open in ``signoff/pending``. The records below run from the
+newest measurement to the first, and the earlier logbook is in the git
+history of this file.
+
+Release 1.1 build
+-----------------
+
+``make power-ratios`` in the release build (``runs/release_1_1.rst``), on
+the final netlists of both levels with their extracted wires:
+
+.. code-block:: text
+
+   run      test                    window ns    seq mW   comb mW  clock mW  cells mW  SRAM mW*
+   full     workload                3524-4804     7.959     6.430     9.386    23.775    75.183
+   random   random_payload          1286-2566     2.168     1.907     4.412     8.488     8.142
+   idle     idle                    1526-4726     0.239     0.093     2.208     2.540     0.000
+   idle / full load: 10.7% (limit 15%) ok
+   random / full load: 35.7% (limit 40%) ok
+
+The netlists and wires are those of the build of commit e5ff5b1, and the
+figures repeat the ones measured there (section Full load as the
+specification defines it). Each partition copy draws 2.425 to 2.448 mW in
+standard cells at full load, and the partition's own workload run 2.427 mW
+(``make power-ratios-matcher``), so the partition's run is within 1% of
+its share but lighter than three of the four copies. OpenSTA's
+``report_parasitic_annotation`` finds 1,801 drivers of the engine's 82,731
+nets without parasitics (284 of 11,997 in the partition alone), within the
+script's bound of 5%; which nets they are was not looked into.
+
+Random payload on the full-load pattern set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of commit 44e9bea with only the random-payload case
+regenerated from the full-load pattern set (``Workload`` in place of
+``LetterSet`` in ``sme_random_payload``) ran ``scripts/power_ratios.py`` and
+``scripts/power_by_unit.py`` on the same netlists and wires. It is not
+part of the project's checks.
+
+.. code-block:: text
+
+   random   random_payload          3524-4804     2.800     2.878     5.004    10.682    20.065
+   random / full load: 44.9% (limit 40%) FAIL
+
+==================================  ============  ==============  ==========
+Partition units, four copies (mW)   Letter set    Full-load set   Difference
+==================================  ============  ==============  ==========
+Lane input                          1.132         1.872           +0.740
+Level 1                             0.020         0.594           +0.574
+Levels 2 to 5                       0.048         0.573           +0.525
+Gathering pipelines                 0.031         0.300           +0.269
+Report FIFOs                        0.041         0.114           +0.073
+Engine, all units                   8.488         10.683          +2.195
+==================================  ============  ==============  ==========
+
+Every byte value is a valid root entry in the full-load set, so every
+random byte starts a walk: the lane input's gate opens on every byte and
+level 1 reads every cycle. Levels 2 to 5 are hardly clocked (0.03 mW of
+clock in all), so few walks pass level 1, yet levels 2 to 5 and the
+gathering pipelines draw 0.87 mW, 0.82 mW of it combinational: the
+broadcast byte drives the label compares and byte captures of stages that
+hold no walk. The top's units draw the same in
+both runs. Meeting 40% on this set needs 1.17 mW less, which is more than
+isolating the broadcast byte from idle stages would save; the lane input's
+clock would have to be cut as well. No RTL change was made for it in this
+release.
+
 
 Full load as the specification defines it
 -----------------------------------------
@@ -97,6 +164,7 @@ Commit 08a8470, top of commit 44d437f           20.579     8.522        2.586   
 Commit af6155e                                  20.534     8.481        2.539   41.3%   12.4%
 Release build (commit b6e0898)                  20.530     8.489        2.541   41.4%   12.4%
 Commit e5ff5b1                                  20.529     8.488                41.3%   12.4%
+Release 1.1 (44e9bea), full load of 81df07a     23.775     8.488        2.540   35.7%   10.7%
 ==============================================  =========  ===========  ======  ======  =====
 
 Each partition copy draws 2.0 mW in standard cells at full load, and the
@@ -106,8 +174,10 @@ the random-payload figure is clock (4.407 of 8.481 mW), and the idle clock,
 2.205 mW, is the tree that runs in every cycle. The estimate of 40.9% on the
 tree-step database (below) held to within 0.4 points once both levels were
 routed.
-The partition on its own bench (``make power-ratios-matcher``) gives 56.5%
-and 1.1%, for reading only, since the limits are the engine's. The miss
+The partition on its own bench (``make power-ratios-matcher``) gave 56.5%
+and 1.1%, for reading only, since the limits are the engine's; from commit
+6957059 the target prints its ratios without failing the make, and fails
+only when it can't measure them (46.6% and 0.9% in the release 1.1 build). The miss
 stands in ``signoff/pending`` with four attempts and this cause.
 
 Delays below the gates

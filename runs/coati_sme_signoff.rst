@@ -5,14 +5,15 @@ The top is signed off by ``signoff run signoff/coati_sme.toml`` on its final
 layout, in both modes at SS, TT and FF on extracted wires, with the
 partitions timed through their Liberty views and the partition's own whole
 run read by the ``levels`` check. ``make signoff`` runs it with
-``--record``, and a release is run again with ``--release``. The release
-build and the build of commit e5ff5b1 read SIGNOFF PASS.
+``--record``, and a release is run again with ``--release``. Both
+releases and the build of commit e5ff5b1 read SIGNOFF PASS.
 
 ==================================  ===========================================  ========  =======  ======
 Layout (newest first)               Result                                       Setup SS  Hold FF  Drop
 ==================================  ===========================================  ========  =======  ======
+Release 1.1 (commit 44e9bea)        PASS, 28 checks, 30 with ``--release``       +11.6     +8.0     1.075%
 Commit e5ff5b1                      PASS, 28 checks, 29 with ``--release``       +11.6     +8.0
-Release build (commit b6e0898)      PASS, 28 checks, 30 with ``--release``       +11.6     +8.0     0.991%
+Release 1.0 (commit b6e0898)        PASS, 28 checks, 30 with ``--release``       +11.6     +8.0     0.991%
 Commit 7974bf7                      FAIL, electrical on its pending row alone    +11.6     +4.2     0.991%
 Commit af6155e                      FAIL, electrical on one pin (27.14 fF)       +14.8     +2.3     0.991%
 Commit 08a8470, top 44d437f         PASS, 28 checks, on wrong partition views    +2.3      +3.8     1.002%
@@ -20,8 +21,10 @@ Trial 7, layout classes only        FAIL, ir and electrical on pending rows     
 Commit 1c90472                      FAIL, ir, slack, clocks and electrical       -68.8     -13.5    4.44%
 ==================================  ===========================================  ========  =======  ======
 
-Setup and hold are in ps. The layout of commit e5ff5b1 is the release's with
-more hold swaps. The PASS on commit 08a8470 rests on partition views timed
+Setup and hold are in ps. The layout of commit e5ff5b1 is release 1.0's
+with more hold swaps, and release 1.1 repeats it from a clean build; its
+drop is higher with the full load of commit 81df07a (172.7 mW against
+140.8). The PASS on commit 08a8470 rests on partition views timed
 without their wires and is not a sign-off. Each run from commit 08a8470 on
 has its record in Engine back end under its build. The earlier logbook is in
 the git history of this file.

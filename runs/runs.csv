@@ -111,3 +111,9 @@ coati_sme_flat_timing_trial_1round,coati_sme,flat_timing,,,0.0004,,,,e5ff5b1 (on
 coati_sme_final_e5ff5b1,coati_sme,5_4_vt_check,0.0116,,0.0080,,,,e5ff5b1
 coati_sme_signoff_e5ff5b1,coati_sme,signoff,0.0116,,0.0080,,0,160876,e5ff5b1
 coati_sme_flat_timing_e5ff5b1,coati_sme,flat_timing,0.0111,,0.0008,,,,e5ff5b1
+coati_matcher_signoff_44e9bea,coati_matcher,signoff,0.0285,,0.0079,,0,18665,44e9bea
+coati_matcher_signoff_release_44e9bea,coati_matcher,signoff_release,0.0285,,0.0079,,0,18665,44e9bea
+coati_sme_grt_44e9bea,coati_sme,5_1_grt,-0.0861,,0.0098,0,,86732,44e9bea
+coati_sme_signoff_44e9bea,coati_sme,signoff,0.0116,,0.0080,,0,160876,44e9bea
+coati_sme_signoff_release_44e9bea,coati_sme,signoff_release,0.0116,,0.0080,,0,160876,44e9bea
+coati_sme_flat_timing_44e9bea,coati_sme,flat_timing,0.0111,,0.0008,,,,44e9bea
