@@ -613,21 +613,23 @@ wires.
 Power
 ~~~~~
 
-Full load is the top bench's workload run, in which every lane walks every
-local level and the deep levels take a walk every cycle. Idle is the clocks
-running with no traffic, and partial load is random payload on all lanes.
-Standard-cell power in idle must stay at or below 15% of full load and on
-random payload at or below 40%. The SRAMs have no power views, so their power
-is taken from the requirements' figures: 1.5 mW per 256x64, 1.0 mW per 256x32
-and 3.0 mW for the 2048x39 when enabled every cycle, scaled by each SRAM's
-enable rate. The workload run gives deep-level enable rates of 0.978,
-0.975, 0.970 and 0.965 for levels 6 to 9 (``sme:test=workload``), short of
-1 only at packet ends, and its payload bits change about as often as random
-payload's (``tests/README.rst``, section Full-load workload). The
-random-payload and idle runs load a pattern set over "abc", on which random
-bytes start a walk on three byte values in 256. The requirements do not say
-which pattern set partial load loads; with the full-load set, every random
-byte reads level 1.
+All three loads run on one configuration, the pattern set of the top bench's
+workload run with all eight lanes enabled. An engine in service holds
+hundreds to 2,048 patterns, so nearly every root entry is valid, and a set
+over a few letters would start walks on few byte values. Full load is the
+workload stream on that set, in which every lane walks every local level and
+the deep levels take a walk every cycle. Partial load is random payload on
+all lanes, and idle is the clocks running with no traffic once the
+configuration is written. Standard-cell power in idle must stay at or below
+15% of full load and on random payload at or below 40%. The SRAMs have no
+power views, so their power is taken from the requirements' figures: 1.5 mW
+per 256x64, 1.0 mW per 256x32 and 3.0 mW for the 2048x39 when enabled every
+cycle, scaled by each SRAM's enable rate. The workload run gives deep-level
+enable rates of 0.978, 0.975, 0.970 and 0.965 for levels 6 to 9
+(``sme:test=workload``), short of 1 only at packet ends, and its payload
+bits change about as often as random payload's (``tests/README.rst``,
+section Full-load workload). On random payload every byte starts a walk and
+reads level 1, and few walks pass it.
 
 The sign-off's power and drop figures count SRAM power otherwise. The SRAM
 Liberty charges 1.345 pJ on every clock edge, enabled or not, which is about

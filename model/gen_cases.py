@@ -32,76 +32,6 @@ def numbered(texts, rng, first_id=0):
     return list(zip(texts, ids))
 
 
-def periodic_pattern(rng, alphabet, period, window):
-    """A string whose cyclic windows of the given length are all distinct."""
-    for _ in range(100000):
-        text = bytearray()
-        seen = set()
-        while len(text) < period:
-            choices = [byte for byte in alphabet
-                       if len(text) + 1 < window or bytes(text[1 - window:] + bytes([byte])) not in seen]
-            if not choices:
-                break
-            text.append(rng.choice(choices))
-            if len(text) >= window:
-                seen.add(bytes(text[-window:]))
-        if len(text) < period:
-            continue
-        cyclic = text + text[:window - 1]
-        windows = {bytes(cyclic[k:k + window]) for k in range(period)}
-        if len(windows) == period:
-            return bytes(text)
-    raise RuntimeError("no periodic payload found")
-
-
-class LetterSet:
-    """Pattern set over "abc" that the random-payload and idle runs load.
-
-    Every 5-byte string over "abc" is a level 5 node, and random payload on it
-    starts a walk on three byte values in 256.
-    """
-
-    PERIOD = 64
-    SURVIVOR_PHASE = 5
-    LOCAL_MATCH_PHASE = 25
-    FATES = ["9", "6x", "8", "7x", "9", "6x", "8", "7x"]
-
-    def __init__(self, seed):
-        rng = random.Random(seed)
-        self.alphabet = b"abc"
-        self.period = periodic_pattern(rng, self.alphabet, self.PERIOD, 5)
-        texts = []
-        windows = set()
-        for phase in range(self.PERIOD):
-            window = self.cyclic(phase, 9)
-            windows.add(window[:5])
-            if phase % 8 == self.SURVIVOR_PHASE:
-                fate = self.FATES[phase // 8]
-                if fate == "9":
-                    texts.append(window)
-                elif fate == "8":
-                    texts.append(window[:8])
-                elif fate == "7x":
-                    texts.append(window[:7] + b"z")
-                else:
-                    texts.append(window[:6] + b"z")
-            elif phase == self.LOCAL_MATCH_PHASE:
-                texts.append(window[:5])
-            else:
-                texts.append(window[:5] + b"y")
-
-        # fill levels 1 to 5 with strings the payload never holds
-        for letters in itertools.product(self.alphabet, repeat=5):
-            if bytes(letters) not in windows:
-                texts.append(bytes(letters))
-        self.patterns = numbered(texts, rng)
-        self.table = entry_table(rng)
-        self.tables = compile_trie(self.patterns, self.table)
-
-    def cyclic(self, phase, length):
-        return bytes(self.period[(phase + k) % self.PERIOD] for k in range(length))
-
-
 # Steps between the byte pairs that one register holds in turn, with the
 # number of residue classes of the first byte's position that count apart:
 # a lane's byte registers (1), a feeder's four beat slots (32 bytes, one
@@ -180,6 +110,10 @@ class Workload:
     a word that no compiled set holds, because a walk at level 9 only reads its
     node and would otherwise report on every walk. Records then come from four
     local nodes and 16 deep ones per period, about 0.6 a cycle over eight lanes.
+
+    The phases in extra_survivors survive level 5 as well. The engine's
+    random-payload and idle runs load the tables of the default set, since
+    an engine in service has nearly every root entry valid.
     """
 
     PERIOD = 256
@@ -188,14 +122,14 @@ class Workload:
     DEEP_FATES = [6, 0, 7, 0, 8, 0, 9, 0]
     LOCAL_FATES = {2: 2, 66: 3, 130: 4, 194: 5}
 
-    def __init__(self, seed):
+    def __init__(self, seed, extra_survivors=()):
         rng = random.Random(seed)
         self.period = toggling_period(rng, self.PERIOD)
         texts = []
         silent = []
         for phase in range(self.PERIOD):
             window = self.cyclic(phase, 9)
-            if phase % 8 == self.SURVIVOR_PHASE:
+            if phase % 8 == self.SURVIVOR_PHASE or phase in extra_survivors:
                 texts.append(window)
                 fate = self.DEEP_FATES[phase // 8 % len(self.DEEP_FATES)]
                 if fate == 9:
@@ -396,13 +330,19 @@ def write_matcher(out, name, groups, lanes):
 
 
 def matcher_workload(out):
-    design = Workload(seed=11)
+    # A copy in the engine waits for the arbiter and drives the top's wires,
+    # while the bench takes every walk at once into the constraints' load.
+    # Four more survivors per period keep this run as heavy as any copy.
+    design = Workload(seed=11, extra_survivors=range(1, Workload.PERIOD, 64))
     rng = random.Random(12)
     files = LaneFiles()
     for lane in range(2):
         files.packets(lane, cut_packets(rng, design.lane_stream(lane, 2496), 97, 383))
-    results, cycles, handoffs, bundles = write_matcher(out, "workload", [partition_writes(design.tables)],
-                                                       files.finish())
+    lanes = files.finish()
+
+    # start lane 1 a cycle after lane 0, as the engine's beat order does
+    lanes[1][0].gap = 1
+    results, cycles, handoffs, bundles = write_matcher(out, "workload", [partition_writes(design.tables)], lanes)
     level5 = sum(result.stats.reads[5] for result in results) / 2
     print(f"  per lane and cycle: {level5 / cycles:.3f} walks reach level 5, "
           f"{handoffs / 2 / cycles:.3f} hand-offs, {bundles / 2 / cycles:.3f} bundles")
@@ -655,12 +595,12 @@ def sme_workload(out):
 
 
 def sme_random_payload(out):
-    design = LetterSet(seed=11)
+    design = Workload(seed=11)
     write_sme(out, "random_payload", sme_workload_beats(design, random.Random(121), random_bytes=True))
 
 
 def sme_idle(out):
-    write_sme(out, "idle", config_beats(LetterSet(seed=11).tables))
+    write_sme(out, "idle", config_beats(Workload(seed=11).tables))
 
 
 def mixed_traffic(rng, lanes=range(8), count=6, low=20, high=90):

@@ -35,13 +35,23 @@ REGISTERS = [
     ("Lane feeder beat slots", FEEDER + r"g_slot\[\d\]\.data$", (0, 64)),
     ("Lane feeder output byte", FEEDER + r"lane_in_data$", (0, 8)),
     ("Lane input byte", LANE + r"u_input\.input_byte$", (0, 8)),
-    ("Lane broadcast byte", LANE + r"u_input\.broadcast_byte$", (0, 8)),
+    ("Level 1 broadcast byte", LANE + r"u_input\.broadcast_byte$", (0, 8)),
+    ("Level 2 to 5 and gathering byte", LANE + r"u_input\.deep_byte$", (0, 8)),
     ("Root table read, node index", LANE + r"u_root\.word$", (0, 8)),
 ]
 REGISTERS += [(f"Level {level} stage node index", LANE + rf"g_level\[{level}\]\.u_stage\.node$", (0, 8))
               for level in range(1, 6)]
-REGISTERS += [("Gathering pipeline bytes", LANE + r"u_gather\.g_stage\[\d\]\.walk_bytes$", None),
-              ("Deep level stage bytes", r"\.dut\.g_deep\[\d\]\.u_level\.stage_bytes$", None)]
+
+# Gathering stage s holds the s bytes gathered so far, so stage 0 holds none.
+REGISTERS += [(f"Gathering stage {stage} bytes", LANE + rf"u_gather\.g_stage\[{stage}\]\.walk_bytes$", (0, 8 * stage))
+              for stage in (1, 2)]
+REGISTERS += [(f"Deep level {6 + level} stage bytes", rf"\.dut\.g_deep\[{level}\]\.u_level\.stage_bytes$", None)
+              for level in range(4)]
+
+# An RTL that feeds every level from one broadcast byte has only one of these
+# two registers. The missing one is listed as absent, and every other
+# register must be in the trace.
+MAY_BE_ABSENT = {"Level 1 broadcast byte", "Level 2 to 5 and gathering byte"}
 
 
 def say(message):
@@ -125,8 +135,11 @@ def read_trace(path):
         if clock is None:
             fail(f"{path} has no dut.core_clk")
         for group in groups:
-            if not group.codes:
+            if group.codes:
+                continue
+            if group.label not in MAY_BE_ABSENT:
                 fail(f"no signal for '{group.label}' in {path}")
+            say(f"{group.label}: no such register in {path}, listed as absent")
         wanted = {code for group in groups for code, _, _ in group.codes} | {clock}
 
         values = {}
@@ -173,6 +186,9 @@ def read_trace(path):
         rows.append({"label": group.label, "kind": "count", "limit": group.limit, "mean": group.total / cycles,
                      "at_limit": group.at_limit / cycles})
     for group in registers:
+        if not group.codes:
+            rows.append({"label": group.label, "kind": "absent"})
+            continue
         bits = sum(high - low for _, low, high in group.codes)
         steps = group.steps - 1
         changes = sum(sum(counter.values()) for counter in group.changes)
@@ -243,6 +259,8 @@ def tables(results):
             row = results[name]["rows"][index]
             if row["kind"] == "count":
                 cells.append(f"{row['mean']:.3f} ({100 * row['at_limit']:.1f}%)")
+            elif row["kind"] == "absent":
+                cells.append("absent")
             else:
                 cells.append(f"{row['mean']:.3f} ({row['lowest_bit']:.3f})")
         lines.append(f"{first['label']:52} " + " ".join(f"{cell:>18}" for cell in cells))
@@ -250,6 +268,9 @@ def tables(results):
     header = "".join(f" {name:>18}" for name in names)
     text = (f"{'per core_clk cycle':52}{header}\n" + "\n".join(lines) + "\n"
             "counts: mean (cycles at the maximum); registers: changes per bit and cycle (lowest bit)")
+    absent = sorted({row["label"] for result in results.values() for row in result["rows"] if row["kind"] == "absent"})
+    if absent:
+        text += "\nabsent: no such register in the RTL, so not measured: " + ", ".join(absent)
     rst = [".. list-table:: Enables, walks and bit changes per core_clk cycle, from the RTL traces",
            "   :header-rows: 1", ""]
     for row in [["Count or register"] + names] + body:

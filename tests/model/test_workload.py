@@ -1,5 +1,7 @@
 # Full-load workload tests
 
+import random
+
 import pytest
 
 from coati_model import LOCAL_LEVELS, TOTAL_LEVELS, direct_matches, walk_matches
@@ -62,6 +64,7 @@ def test_bits_change_in_half_the_steps(design):
 
 
 def test_letter_payload_falls_short():
-    period = gen_cases.LetterSet(seed=11).period
+    rng = random.Random(11)
+    period = bytes(rng.choice(b"abc") for _ in range(64))
     counts = gen_cases.toggle_counts(period, 1, 1)
     assert gen_cases.toggle_shortfall(counts, 1, len(period)) > 0
