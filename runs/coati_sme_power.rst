@@ -43,7 +43,66 @@ standard cells at full load, and the partition's own workload run 2.427 mW
 its share but lighter than three of the four copies. OpenSTA's
 ``report_parasitic_annotation`` finds 1,801 drivers of the engine's 82,731
 nets without parasitics (284 of 11,997 in the partition alone), within the
-script's bound of 5%; which nets they are was not looked into.
+script's bound of 5%. None of them drives a load, so no switching power is
+left out (below).
+
+Drivers without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power report now sorts these drivers by kind and by what their nets
+connect, and ``scripts/power_ratios.py`` prints one line for each run. The
+lines below are from the script run with ``--reuse`` on the release 1.1
+build's netlists, wires and activity files, which gave the same 23.775,
+8.488 and 2.540 mW as before.
+
+.. code-block:: text
+
+   power_ratios: full: 1801 of 82731 nets' drivers lack parasitics, in full or in part
+   power_ratios: full: without parasitics, clock cells with no net 1512, SRAM outputs on nets without loads 279, clock cells on nets without loads 10, in the partition copies 1132, on nets with loads 0
+
+======================================  ===  ================  =========  ================
+Driver without parasitics               Top  Partition copies  Partition  Toggles in a run
+                                                               alone
+======================================  ===  ================  =========  ================
+Clock tree dummy load, output open      604  908               227        yes
+SRAM read bit, net without loads        55   224               56         rarely
+Clock buffer, net without loads         10   0                 0          yes
+Input port, net without loads           0    0                 1          no
+Tie cell, constant or other port        0    0                 0
+Net with loads                          0    0                 0
+Total                                   669  1,132             284
+======================================  ===  ================  =========  ================
+
+The dummy loads are the clock tree builder's ``clkload`` cells, which load
+a tree net through their input and leave their output open. The SRAM bits
+are read data that no logic uses, bits 9 to 31 of each root table, bit 63
+of each node word and bits 0 to 50 of level 9, which has no children. In
+the bench's traces they do not change in the three runs and change four
+times in the scratch run below. The partition's ``test_mode`` port has no
+load inside the partition. The engine's one tie cell drives
+``m_axis_tlast`` and has its wire, and neither netlist connects a constant.
+A net without loads has no wire to extract, so none of these drivers
+carries switching power in the workload, random-payload or idle run, nor in
+the scratch random-payload run on the full-load pattern set. Their cells'
+internal power is counted as before (the dummy loads draw 0.456, 0.117 and
+0.021 mW in the three runs).
+
+Ten of the top's clock buffers (``delaybuf_10_core_clk``, eight more
+``delaybuf`` cells and ``wire14157``) have driven nets without loads since
+the tree step (``4_1_cts.odb``). The nine ``delaybuf`` cells each hang on
+a tree net that also clocks a clock gate, which fits the gate balance in
+``flow/coati_sme/backend_post_cts.tcl`` moving a late gate's clock pin up
+to the feed and leaving the emptied buffer in place. ``wire14157`` hangs
+on the register tree beside two reset registers, and its cause was not
+traced. The ten toggle in every cycle and draw 0.045 mW, 1.8% of the idle
+figure. Removing them is a flow change that was not made here.
+
+The drivers of the 1,348 partition pins in the top all have their
+parasitics in full. Read with the top's SPEF alone, 1,322 of them lack
+parasitics in part, so the partition's SPEF read at each copy joins its
+port nets to the top's nets. For ``handoff_valid[1]`` OpenSTA finds
+16.47 fF of wire, about the sum of the top's net (10.84 fF) and the
+partition's port net (5.67 fF).
 
 Random payload on the full-load pattern set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

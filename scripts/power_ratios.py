@@ -504,14 +504,34 @@ def report_power(args, level, netlists, spefs, copies, activity, log):
         if not unannotated_drivers or not partial_drivers or not nets:
             fail(f"no parasitic annotation counts, see {log}")
         wires = (int(unannotated_drivers.group(1)) + int(partial_drivers.group(1)), int(nets.group(1)))
+    bare = [(place, kind, connection, int(count)) for place, kind, connection, count in
+            re.findall(r"^power_report: unannotated (\S+) (\S+) (\S+) (\d+)", text, re.M)]
     srams = re.findall(r"^power_report: sram (\S+) (\S+) (\S+) (\S+)", text, re.M)
     copy_power = {name: float(watts) for name, watts in re.findall(r"^power_report: copy (\S+) (\S+)", text, re.M)}
     if sorted(copy_power) != sorted(copies):
         fail(f"power of {len(copy_power)} partition copies reported, {len(copies)} expected, see {log}")
-    return {"groups": groups, "copies": copy_power, "wires": wires,
+    return {"groups": groups, "copies": copy_power, "wires": wires, "bare": bare,
             "annotated": int(annotated.group(1)),
             "pins": int(annotated.group(1)) + int(unannotated.group(1)),
             "srams": [(name, cell, float(duty), origin) for name, cell, duty, origin in srams]}
+
+
+def bare_drivers(rows):
+    """Drivers without parasitics by kind, as one line"""
+    kinds = {"port": "ports", "sram": "SRAM outputs", "tie": "tie cells", "clock": "clock cells",
+             "cell": "other cells"}
+    connections = {"open": "with no net", "unloaded": "on nets without loads", "loaded": "on nets with loads"}
+    totals = {}
+    for _, kind, connection, count in rows:
+        totals[(kind, connection)] = totals.get((kind, connection), 0) + count
+    parts = [f"{kinds.get(kind, kind)} {connections.get(connection, connection)} {count}"
+             for (kind, connection), count in sorted(totals.items(), key=lambda item: -item[1])]
+    copies = sum(count for place, _, _, count in rows if place == "copy")
+    loaded = sum(count for _, _, connection, count in rows if connection == "loaded")
+    if copies:
+        parts.append(f"in the partition copies {copies}")
+    parts.append(f"on nets with loads {loaded}")
+    return ", ".join(parts)
 
 
 def main():
@@ -631,6 +651,7 @@ def main():
         if result["wires"]:
             short, nets = result["wires"]
             say(f"{kind}: {short} of {nets} nets' drivers lack parasitics, in full or in part")
+            say(f"{kind}: without parasitics, {bare_drivers(result['bare'])}")
             if not unextracted and short > (1 - args.min_annotated) * nets:
                 failures.append(f"{kind}: {short} of {nets} nets lack parasitics")
         missing = [name for name, _, _, origin in result["srams"] if origin != "vcd"]
@@ -653,6 +674,7 @@ def main():
                                  "combinational_mw": 1000 * groups["Combinational"][3],
                                  "clock_mw": 1000 * groups["Clock"][3],
                                  "annotated_pins": result["annotated"], "pins": result["pins"],
+                                 "unannotated_drivers": {" ".join(row[:3]): row[3] for row in result["bare"]},
                                  "activity": activity[kind]}
         span = f"{windows[kind][0]}-{windows[kind][1]}"
         print(f"{kind:8} {runs[kind]:16} {span:>16} {1000 * groups['Sequential'][3]:9.3f} "

@@ -23,8 +23,55 @@ foreach {path spef} $::env(POWER_SPEF) {
   puts "power_report: parasitics $spef at $path"
 }
 if {$::env(POWER_SPEF) ne ""} {
-  report_parasitic_annotation
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
   puts "power_report: nets [llength [get_nets -hierarchical *]]"
+
+  # Sort the drivers without parasitics by kind and connection. Only a
+  # driver with loads can lose switching power, since a net with no
+  # loads has no wire to extract.
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+      puts $line
+      set section [expr {$partial eq "" ? "bare" : "partial"}]
+      continue
+    }
+    if {$section ne "bare" || ![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {[$pin is_top_level_port]} {
+      set kind port
+      set net [[$pin term] net]
+    } else {
+      set master [get_property [$pin instance] ref_name]
+      if {[lsearch -exact $::env(POWER_SRAMS) $master] >= 0} {
+        set kind sram
+      } elseif {[string match TIE* $master]} {
+        set kind tie
+      } elseif {[sta::is_clock $pin]} {
+        set kind clock
+      } else {
+        set kind cell
+      }
+      set net [$pin net]
+    }
+    if {$net eq "NULL"} {
+      set connection open
+    } elseif {[llength [sta::net_load_pins $net]] == 0} {
+      set connection unloaded
+    } else {
+      set connection loaded
+    }
+    set copy [string map {\\ {}} [lindex [split $name /] 0]]
+    set place [expr {[lsearch -exact $::env(POWER_COPIES) $copy] >= 0 ? "copy" : "level"}]
+    incr unannotated($place,$kind,$connection)
+  }
+  foreach key [lsort [array names unannotated]] {
+    puts "power_report: unannotated [split $key ,] $unannotated($key)"
+  }
 }
 
 # activity of the window
