@@ -268,9 +268,13 @@ hit or its own valid walk, taken in the same cycle, so a stage empties when no
 walk arrives. The input stages, gathering pipelines, FIFOs, queues, feeders,
 merge and register slices are gated when they hold nothing. Registers that
 change far less often than their stage takes a byte have gates of their
-own: the lane's broadcast byte, which is loaded only for a walk that will
-compare it, its report offset and sequence tags, the feeder's slot pointers
-and packet state, and the ingress's spare entry. Each lane's ``in_ready`` and ``in_idle``
+own: the lane's copy of the broadcast byte for levels 2 to 5 and the
+gathering pipeline, which is loaded only for a walk there that will compare
+it, its sequence tags, the feeder's slot pointers and packet state, and the
+ingress's spare entry. The lane input's other registers (control state,
+input register, level 1's byte, broadcast flags and offset) share one gate,
+open while a byte is offered or in flight, and each group that changes less
+often keeps its load condition as a register enable. Each lane's ``in_ready`` and ``in_idle``
 are clocked only in a cycle in which one of them changes. Each SRAM has a
 gate of its own, enabled by
 its access (a read or a configuration write), so that its clock pin and the

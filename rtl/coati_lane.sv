@@ -41,13 +41,14 @@ module coati_lane
 
   logic                                accept;
   logic                                byte_wanted;
-  logic                                report_wanted;
+  logic                                deep_wanted;
   logic                                input_valid;
   logic [7:0]                          input_byte;
   logic                                compare;
   logic                                hold;
   logic                                flush;
   logic [7:0]                          broadcast_byte;
+  logic [7:0]                          deep_byte;
   logic                                broadcast_last;
   logic [OFFSET_W-1:0]                 broadcast_offset;
   logic [SEQ_W-1:0]                    broadcast_seq;
@@ -60,6 +61,7 @@ module coati_lane
   logic [LOCAL_LEVELS:1][PID_W-1:0]    level_pid;
   logic [LOCAL_LEVELS:1]               level_occupied;
   logic [LOCAL_LEVELS:1]               level_first;
+  logic [LOCAL_LEVELS:1][7:0]          level_byte;
   logic [LOCAL_LEVELS:1]               level_live;
 
   logic [REPORT_W-1:0]                 bundle;
@@ -69,12 +71,11 @@ module coati_lane
   logic                                busy;
 
   // A byte loaded into the broadcast register is compared in the next cycle
-  // only by a walk that the root starts now, by one that a live level passes
-  // on or holds, or by a gathering walk. A level reads a node for the first
-  // time in the next cycle only for a walk that arrives now from the root or
-  // from a live walk at levels 1 to 4.
-  assign byte_wanted = stage_hit[0] || (|level_live) || gather_occupied;
-  assign report_wanted = stage_hit[0] || (|level_live[LOCAL_LEVELS-1:1]);
+  // at level 1 only by a walk that the root starts now or one held there.
+  // Levels 2 to 5 and the gathering pipeline compare it only for a walk that
+  // level 1 passes on now, or one that they hold or pass on.
+  assign byte_wanted = stage_hit[0] || level_live[1];
+  assign deep_wanted = stage_hit[1] || (|level_live[LOCAL_LEVELS:2]) || gather_occupied;
 
   // input register and broadcast
   coati_lane_input u_input (
@@ -88,13 +89,14 @@ module coati_lane
     .accept           (accept),
     .cfg_fence        (cfg_fence),
     .byte_wanted      (byte_wanted),
-    .report_wanted    (report_wanted),
+    .deep_wanted      (deep_wanted),
     .input_valid      (input_valid),
     .input_byte       (input_byte),
     .compare          (compare),
     .hold             (hold),
     .flush            (flush),
     .broadcast_byte   (broadcast_byte),
+    .deep_byte        (deep_byte),
     .broadcast_last   (broadcast_last),
     .broadcast_offset (broadcast_offset),
     .broadcast_seq    (broadcast_seq),
@@ -116,6 +118,12 @@ module coati_lane
     .child     (stage_child[0])
   );
 
+  // level 1 compares the broadcast byte, the deeper levels its copy
+  assign level_byte[1] = broadcast_byte;
+  for (genvar level = 2; level <= LOCAL_LEVELS; level++) begin : g_level_byte
+    assign level_byte[level] = deep_byte;
+  end
+
   // local levels
   for (genvar level = 1; level <= LOCAL_LEVELS; level++) begin : g_level
     coati_level_stage u_stage (
@@ -127,7 +135,7 @@ module coati_lane
       .arrive_ended (broadcast_last),
       .compare      (compare),
       .hold         (hold),
-      .byte_value   (broadcast_byte),
+      .byte_value   (level_byte[level]),
       .cfg_write    (cfg_write[level]),
       .cfg_addr     (cfg_addr),
       .cfg_data     (cfg_data),
@@ -151,7 +159,7 @@ module coati_lane
     .compare     (compare),
     .hold        (hold),
     .flush       (flush),
-    .byte_value  (broadcast_byte),
+    .byte_value  (deep_byte),
     .byte_last   (broadcast_last),
     .byte_offset (broadcast_offset),
     .byte_seq    (broadcast_seq),
@@ -168,7 +176,9 @@ module coati_lane
       bundle[REPORT_PID_LSB + PID_W * (level - 1) +: PID_W] = level_pid[level];
       bundle[REPORT_VALID_LSB + level - 1] = level_report[level];
     end
-    bundle[REPORT_OFFSET_LSB +: OFFSET_W] = report_offset;
+    // The offset changes with every byte, so it enters the bundle only
+    // with a report, and the report FIFO's inputs stay still without one.
+    bundle[REPORT_OFFSET_LSB +: OFFSET_W] = {OFFSET_W{|level_report}} & report_offset;
     bundle[REPORT_SEQ_LSB +: SEQ_W] = report_seq;
   end
 

@@ -16,9 +16,10 @@ module coati_lane_input
 
   input  logic                cfg_fence,
 
-  // a walk will compare the next broadcast byte, or a first read may follow
+  // a walk at level 1, or at levels 2 to 5 and gathering, will compare the
+  // next byte
   input  logic                byte_wanted,
-  input  logic                report_wanted,
+  input  logic                deep_wanted,
 
   // byte that enters the broadcast register at the next edge
   output logic                input_valid,
@@ -31,6 +32,7 @@ module coati_lane_input
 
   // broadcast byte and its place in the lane
   output logic [7:0]          broadcast_byte,
+  output logic [7:0]          deep_byte,
   output logic                broadcast_last,
   output logic [OFFSET_W-1:0] broadcast_offset,
   output logic [SEQ_W-1:0]    broadcast_seq,
@@ -40,13 +42,10 @@ module coati_lane_input
   output logic [SEQ_W-1:0]    report_seq
 );
 
-  logic                control_clk;
   logic                input_clk;
-  logic                byte_clk;
-  logic                broadcast_clk;
   logic                packet_clk;
   logic                sequence_clk;
-  logic                offset_clk;
+  logic                deep_clk;
   logic                tag_clk;
   logic                broadcast_fresh;
   logic                broadcast_first;
@@ -54,6 +53,7 @@ module coati_lane_input
   logic                input_last;
   logic                close;
   logic [SEQ_W-1:0]    seq_count;
+  logic [OFFSET_W-1:0] last_offset;
 
   assign accept = in_valid && in_ready;
 
@@ -61,15 +61,19 @@ module coati_lane_input
   // of the broadcast register, as if its last byte had been flagged last.
   assign close = cfg_fence && packet_open && !input_valid && !accept;
 
-  // control state
-  coati_clock_gate u_control_gate (
+  // Control state, the input register, the level 1 byte and the broadcast
+  // flags and offset share one gate, open while a byte is offered or in
+  // flight. A gate of their own for groups of 3 to 16 registers, each open
+  // in nearly every cycle of traffic, cost more in its clock buffers than
+  // it saved.
+  coati_clock_gate u_gate (
     .clk         (clk),
     .enable      (in_valid || input_valid || broadcast_fresh || cfg_fence || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (control_clk)
+    .gated_clk   (input_clk)
   );
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge input_clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       broadcast_fresh <= 1'b0;
@@ -85,43 +89,42 @@ module coati_lane_input
     end
   end
 
-  // input register, the skid behind the registered ready
-  coati_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
+  // Input register, the skid behind the registered ready. It takes the
+  // port in every cycle that the gate is open, since its value is used only
+  // in the cycle after an accept (input_valid).
   always_ff @(posedge input_clk) begin
     input_byte <= in_data;
     input_last <= in_last;
   end
 
-  // broadcast byte, loaded only when a walk will compare it
-  coati_clock_gate u_byte_gate (
+  // broadcast byte of level 1, loaded only when a walk there will compare it
+  always_ff @(posedge input_clk) begin
+    if (input_valid && byte_wanted) begin
+      broadcast_byte <= input_byte;
+    end
+  end
+
+  // The same byte for levels 2 to 5 and the gathering pipeline. On random
+  // payload these hold a walk in few cycles, so their copy stays still while
+  // level 1 compares every byte.
+  coati_clock_gate u_deep_gate (
     .clk         (clk),
-    .enable      (input_valid && byte_wanted),
+    .enable      (input_valid && deep_wanted),
     .test_enable (scan_en),
-    .gated_clk   (byte_clk)
+    .gated_clk   (deep_clk)
   );
 
-  always_ff @(posedge byte_clk) begin
-    broadcast_byte <= input_byte;
+  always_ff @(posedge deep_clk) begin
+    deep_byte <= input_byte;
   end
 
   // broadcast flags and offset
-  coati_clock_gate u_broadcast_gate (
-    .clk         (clk),
-    .enable      (input_valid),
-    .test_enable (scan_en),
-    .gated_clk   (broadcast_clk)
-  );
-
-  always_ff @(posedge broadcast_clk) begin
-    broadcast_last <= input_last;
-    broadcast_first <= !packet_open;
-    broadcast_offset <= packet_open ? broadcast_offset + 1'b1 : '0;
+  always_ff @(posedge input_clk) begin
+    if (input_valid) begin
+      broadcast_last <= input_last;
+      broadcast_first <= !packet_open;
+      broadcast_offset <= packet_open ? broadcast_offset + 1'b1 : '0;
+    end
   end
 
   // Count packets. The gate opens only at a packet's end or in reset, so
@@ -151,18 +154,19 @@ module coati_lane_input
 
   always_ff @(posedge sequence_clk) begin
     broadcast_seq <= seq_count;
+    last_offset <= broadcast_offset;
   end
 
-  // offset of the byte compared last, kept only where a first read follows
-  coati_clock_gate u_offset_gate (
-    .clk         (clk),
-    .enable      (broadcast_fresh && report_wanted),
-    .test_enable (scan_en),
-    .gated_clk   (offset_clk)
-  );
-
-  always_ff @(posedge offset_clk) begin
-    report_offset <= broadcast_offset;
+  // Offset of the byte compared last. After a fresh byte it is the one
+  // before, which ended the previous packet if the fresh byte starts one.
+  always_comb begin
+    if (!broadcast_fresh) begin
+      report_offset = broadcast_offset;
+    end else if (broadcast_first) begin
+      report_offset = last_offset;
+    end else begin
+      report_offset = broadcast_offset - 1'b1;
+    end
   end
 
   // sequence tag of the byte compared last, which changes with its packet
