@@ -622,17 +622,32 @@ dict for {name pins} [ungated_register_pins] {
     $n $name $arrival [mean_arrival $clocked] $mean]
 }
 
-# A slow pins' buffer whose registers all moved to a branch drives nothing.
-foreach inst [[block] getInsts] {
-  if {![string match tree_clock_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+# Remove clock buffers that drive nothing. A slow pins' buffer whose
+# registers all moved to a branch is one, and so is a tree buffer whose
+# gates all moved up a level in the gate balance. Those still toggle in
+# every cycle, idle too. A buffer emptied by a removal goes in the next pass.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [[block] getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
   }
 }
+say "removed $removed clock buffers without loads"
 
 # Every register clock pin whose edge is still slow gets a buffer of its own.
 estimate_parasitics -placement
