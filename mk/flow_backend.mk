@@ -37,7 +37,7 @@ coati_matcher-cts: coati_matcher-scan
 	$(STAMP) --stamp $(call stamp,coati_matcher,cts) \
 	  --input $(BACKEND_CONFIG) flow/coati_matcher/config.mk 'constraints/coati_matcher/*.sdc' \
 	    flow/lib/cts_stage.tcl flow/coati_matcher/backend_pre_cts.tcl \
-	    flow/coati_matcher/backend_post_cts.tcl flow/lib/post_cts.tcl flow/lib/cts.tcl flow/lib/clock_repair.tcl flow/lib/route.tcl flow/lib/setup.tcl \
+	    flow/coati_matcher/backend_post_cts.tcl flow/lib/post_cts.tcl flow/lib/cts.tcl flow/lib/clock_gates.tcl flow/lib/clock_repair.tcl flow/lib/route.tcl flow/lib/setup.tcl \
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,scan) \
 	  --output $(MATCHER_RESULTS)/4_cts.odb $(MATCHER_RESULTS)/4_cts.sdc \

@@ -16,6 +16,10 @@ export COATI_ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export COATI_ECO_CLOCK_SLEW = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# A gate whose registers spread over more than this, in um, gets a copy
+# for each patch. The partition is about 190 um tall; its gates' registers
+# otherwise span 71 um at most.
+export COATI_GATE_REACH = 100
 # Every sink of the tree is a clock gate, so the tree builder does not
 # weigh each gate by the depth below it. Weighed, it hung delay buffers
 # over the shallow gates, and level 1's registers landed 55.6 ps after the
