@@ -461,3 +461,69 @@ of commit 44e9bea unless the row says otherwise
        top the active span that its bench prints, the partition the window
        that ``make power-ratios`` finds (commit 44e9bea).
      - Both levels' sign-off power and ir checks, release 1.1 build
+
+Review of the lane input changes
+--------------------------------
+
+The lane input changes of commit 512e2a5 (plan, section RTL freeze) were
+reviewed before the release 1.2 build by reviewers who had the
+requirements, the plan and the change. They proved by temporal induction
+on scratch copies of the RTL that the copy of the broadcast byte equals the
+old byte wherever a deeper stage compares or captures, that every bundle
+keeps its offset, and that the shared gate clocks every register in every
+cycle in which it was clocked before, and they ran the old and new
+partitions side by side for 70 million cycles without a difference. These
+proofs and runs are not part of the repository. The findings below are
+covered by the release 1.2 build unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - L-1
+     - In a build of commit 512e2a5 through the tree step, one gathering
+       stage's registers lay 162 um apart, at the level 5 SRAM and at the
+       lane input, and its port register ``walk_valid`` was clocked 118.6 ps
+       after the registers' mean at SS on estimated wires. On the routed
+       partition the sign-off reads 107.3 ps against 50 ps.
+     - Serious
+     - The partition's tree step splits a gate whose registers spread over
+       more than 100 um into a copy for each patch, at the patch's middle
+       (commit aac88f4).
+     - The sign-off's clocks check (port skew) on the partition of the
+       release 1.2 build
+   * - L-2
+     - The derived report offset changes with every byte, so it moved the
+       report FIFO's inputs in cycles without a report: 1.93 bit changes a
+       lane and cycle on partial load, against 0.065 with the register.
+     - Minor
+     - The offset enters the bundle only in a cycle with a report.
+     - ``make power-by-unit`` (report FIFO) on the release 1.2 build
+   * - L-3
+     - Icarus could not elaborate the partition's RTL, since the byte of
+       each level was chosen by a conditional on the generate index in a
+       port connection.
+     - Minor
+     - Each level's byte is a vector element, assigned in a generate loop.
+     - ``iverilog -g2012`` on the partition's RTL files, run by hand on
+       commit 512e2a5
+   * - L-4
+     - The committed input register takes the port in every cycle that its
+       gate is open, so with ``in_valid`` high and ``in_ready`` low it holds
+       a byte that was not accepted, where it held the last accepted one.
+     - Minor
+     - No output changes: every reader of the register is qualified by
+       ``input_valid``, which a formal comparison of old and new lane inputs
+       confirmed. The plan's row states it so.
+     - Both benches, mutants and coverage at both levels
+   * - L-5
+     - The plan's clock gating section, its scan chain counts and the RTL
+       freeze table did not describe the change.
+     - Minor
+     - Updated with the change and the release 1.2 build's scan figures.
+     - This document and the plan

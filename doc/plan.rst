@@ -888,6 +888,63 @@ report, a review or a failing test, and is listed here with it.
        survivors named below the table, coverage 99.40% of lines and
        99.16% of branches.
 
+   * - 512e2a5
+     - ``coati_lane_input``, ``coati_lane``: levels 2 to 5 and the gathering
+       pipeline compare ``deep_byte``, a copy of the broadcast byte behind a
+       gate of its own, enabled by ``input_valid`` and ``deep_wanted``. The
+       lane raises ``deep_wanted`` while level 1 hits (``stage_hit[1]``), a
+       walk at levels 2 to 5 is live or the gathering pipeline holds a walk,
+       which are the only walks that compare the next byte there. Level 1
+       keeps ``broadcast_byte``, now loaded only while the root starts a
+       walk or level 1 holds a live one. Every compare sees the byte that it
+       saw before.
+     - On random payload with the full-load pattern set, every byte starts a
+       walk, so the one broadcast byte was loaded in every cycle, and it
+       drove the label compares of levels 2 to 5 and the gathering
+       pipeline's captures, where few walks pass level 1. Those units drew
+       0.87 mW of the engine's 10.68 mW, 0.82 mW of it combinational, on the
+       release 1.1 netlists (Engine power ratios, Random payload on the
+       full-load pattern set). The review of this change proved by
+       k-induction that the copy equals the old byte wherever a deeper stage
+       compares or captures, and found no fault (doc/design_review.rst,
+       section Review of the lane input changes). The new load on
+       ``stage_hit[1]`` costs 6.1 to 6.7 ps on level 2's endpoints, which keep
+       over 230 ps of slack at SS.
+   * - 512e2a5
+     - ``coati_lane_input``, ``coati_lane``: the ``report_offset`` register
+       is removed. The offset of the byte compared last is
+       ``broadcast_offset`` when the broadcast register holds no fresh byte,
+       ``last_offset`` when the fresh byte starts a packet, and
+       ``broadcast_offset - 1`` otherwise. ``last_offset`` is loaded with
+       ``broadcast_offset`` on the sequence tag's gate, when a packet's
+       first byte enters the broadcast register. The offset enters the
+       bundle only in a cycle with a report.
+     - A report follows a compare by one cycle, so the broadcast register
+       holds either the compared byte or the next one, and the offset
+       follows from it. With every byte starting a walk, the register was
+       loaded in nearly every cycle. The review proved that every bundle
+       keeps its offset, and it found that the derived offset, changing
+       with every byte, moved the report FIFO's inputs in cycles without a
+       report, hence the mask.
+   * - 512e2a5
+     - ``coati_lane_input``: the control state, the input register, level 1's
+       byte and the broadcast flags and offset share one gate, enabled as the
+       control state's gate was (a byte offered, an input or fresh broadcast
+       byte, a fence or reset). Level 1's byte and the broadcast registers
+       keep their load conditions as register enables. The input register
+       takes the port in every cycle that the gate is open, since its value
+       is used only after an accept.
+     - Each of the four gates drove 3 to 16 registers and was open in nearly
+       every cycle of traffic. The tree builder gave each gate's net a tree
+       of three BUFx8 buffers, even for three registers within a micron, and
+       the four trees drew 0.124 mW a lane on random payload against
+       0.089 mW for the shared gate (``make power-by-unit``, tree-step
+       partition). The partition's benches, coverage and mutants pass on
+       these changes (14 of 14 runs, 100% of lines and branches, 30 of 30
+       and 20 of 20), as do the top's (16 of 16 runs, 99.4% of lines, 28 of
+       30 and 19 of 20 with the survivors named below the table), the
+       clock-enable proof (84 of 84) and the gate-rest checks.
+
 One mutant of the top's draw survives these changes. It loses the reset of
 ``in_idle`` in a lane's credit. The top holds ``partition_rst_n`` low for at
 least two edges, in the same cycles as the feeders' reset, and the lane is

@@ -740,3 +740,30 @@ gate-level runs it saw the partitions, which are simulated from their RTL.
 Gates were not checked with ``scan_en`` high. The top's bound of 128 cycles
 rests on the estimate above and on the runs, not on a proof, and the
 partition's rule was checked only in the runs, not for every state.
+
+Lane input changes
+------------------
+
+On the RTL of commit 512e2a5 (the broadcast byte's copy for levels 2 to 5,
+the derived report offset and the lane input's shared gate), ``signoff run
+--only lock,design,bench,mutants,coverage`` gives the figures below at both
+levels, and ``make check-clock-enables``, ``make check-gate-rest`` and
+``make check-gate-rest-mutants`` pass.
+
+.. code-block:: text
+
+   coati_matcher: bench 14 of 14, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20
+   coati_sme:     bench 16 of 16, coverage 99.41% of lines and 99.18% of branches, mutants 28 of 30 and 19 of 20
+   check_clock_enables: 84 of 84 implications proved, 0 not, 0 unhandled clock loads
+   gate_rest: PASS 23 runs
+   gate_rest: coati_matcher.toml: mutant lane_active caught by the checker in 11 of 11 runs
+   gate_rest: coati_sme.toml: mutant lane_active caught by the checker in 12 of 12 runs
+
+The top's survivors are the same three mutants as before under new draw
+numbers, since the lines of ``coati_lane.sv`` moved: draw 3 holds
+``|cfg_write`` at 1 in partition 3's ``held_active``, draw 12 holds lane
+0's ``active`` at 1 (``coati_lane.sv``, line 232), and draw 107 drops the
+reset of ``in_idle`` (``coati_lane_credit.sv``, line 74). The gate-rest
+checker catches the first two, and draw 107 keeps its written reason
+(section Clock gates at rest). The shared gate has 6 implications fewer to
+prove than the four gates it replaced, and the proof now covers 73 gates.
