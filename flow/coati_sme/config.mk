@@ -37,7 +37,13 @@ export ABC_AREA = 1
 
 # floorplan: partitions along the south edge, the band above them
 export COATI_PARTITION_CHANNEL = 12.0
-export COATI_BAND = 185.0
+# The band is 184.9 um, which the outline rounds up to a whole row: with the
+# partition's 192.78 um, 1,399 rows of 0.27 um. At 185.0 the core took a
+# 1,400th row, and once the lane input's byte copy widened the partition by
+# 0.108 um (96.93 um, from its synthesized area at 52%), the die came to
+# 161,040 um2 against the 161,000 frozen with the RTL. The pattern table
+# stands 166.6 um high in it.
+export COATI_BAND = 184.9
 export COATI_KEEP_OUT = 60.0
 export COATI_DEEP_CHANNEL = 14.0
 export COATI_TABLE_GAP = 2.0
