@@ -318,8 +318,8 @@ Ports in ``func`` (``ports.sdc``, ``crossings.sdc``)   Clock         Input max, 
 ``scan_en``, ``test_mode``                             core_clk      500, 0
 ``scan_in[8:0]``                                       core_clk      50, 0
 ``scan_in[9]``                                         egress_clk    50, 0
-``scan_out[8:0]``                                      core_clk                       500, 0
-``scan_out[9]``                                        egress_clk                     500, 0
+``scan_out[8:0]``                                      core_clk                       50, 0
+``scan_out[9]``                                        egress_clk                     50, 0
 =====================================================  ============  ===============  ===============
 
 An input budget is the time that your logic and wires may take after the
@@ -329,7 +329,9 @@ are asynchronous their paths are bounded to one period of their clock by
 ``set_max_delay`` (1,000 ps and 1,250 ps), with no hold check. ``scan_in``
 gets only 50 ps because its long wires to the far partitions take most of
 the cycle. That holds only while your chip keeps ``scan_in`` still in
-functional operation.
+functional operation. ``scan_out`` gets 50 ps for the same reason, since a
+chain's end in partition 3 lies about 330 um from the west edge: your chip
+must not sample it in functional operation.
 
 In ``scan_shift`` (``scan_shift.sdc``) both clocks have a 10 ns period, and
 ``scan_en`` and ``test_mode`` are held at 1. Every port gets 5,000 ps of

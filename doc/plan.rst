@@ -308,9 +308,11 @@ chain 9 its ``egress_clk`` flops. In ``scan_shift`` both ``scan_en`` and
 
 Every flop of both levels is clocked on the rising edge of one clock, and no
 chain mixes clocks, so no lockup latch is needed. The partition's chains hold
-1,219 and 1,220 flops. At the top, chains 0 to 7 are each one partition
-chain between port buffers, chain 8 holds 8,303 flops and chain 9 holds 100.
-Chain 8 sets the shift time, about 8,300 shift cycles. The stitching keeps
+1,236 and 1,193 flops in the release 1.2 build (the stitching follows
+placement, so the split moves from build to build). At the top, chains 0 to
+7 are each one partition chain between port buffers, chain 8 holds 8,303
+flops and chain 9 holds 100. Chain 8 sets the shift time, about 8,300 shift
+cycles. The stitching keeps
 each synchronizer's stages in order and ends no chain on a synchronizer
 stage (``scripts/scan_stitch.tcl``, ``scripts/scan_stitch_top.tcl``, with the procedures both share in ``flow/lib/scan.tcl``).
 

@@ -83,8 +83,8 @@ from_ns = "active_start_ns"
 to_ns = "active_end_ns"
 
 # Test ports in functional operation: scan_en and test_mode are held by
-# case analysis, and the chains are unused, so scan_in is held still and
-# gets little external delay
+# case analysis, and the chains are unused, so scan_in is held still,
+# scan_out is not sampled, and both get little external delay
 [[timing.port]]
 name = ["scan_en", "test_mode"]
 modes = ["func"]
@@ -98,7 +98,7 @@ input_ns = [0.0, 0.05]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.05]
 
 # Scan shift gives every port half the shift period.
 [[timing.port]]

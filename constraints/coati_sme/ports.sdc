@@ -30,8 +30,14 @@ set_input_delay {*}$core_side -min 0 $core_chain_inputs
 set_input_delay {*}$egress_side -max 50 [get_ports {scan_in[9]}]
 set_input_delay {*}$egress_side -min 0 [get_ports {scan_in[9]}]
 
+# Each scan_out bit follows the last flop of its chain, so in functional
+# operation it changes and carries nothing that the chip may sample. Like
+# scan_in, its wires from the far partitions get most of the cycle here,
+# and the shift mode times the chains at the shift period. With 500 ps,
+# partition 3's chain ends, 330 um from the west edge, missed by 45 ps at
+# SS in the build of commit affc6c4 and met by a few ps before it.
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$core_side -max 500 $core_chains
+set_output_delay {*}$core_side -max 50 $core_chains
 set_output_delay {*}$core_side -min 0 $core_chains
-set_output_delay {*}$egress_side -max 500 [get_ports {scan_out[9]}]
+set_output_delay {*}$egress_side -max 50 [get_ports {scan_out[9]}]
 set_output_delay {*}$egress_side -min 0 [get_ports {scan_out[9]}]

@@ -36,14 +36,17 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
 # floorplan: partitions along the south edge, the band above them
-export COATI_PARTITION_CHANNEL = 12.0
-# The band is 184.9 um, which the outline rounds up to a whole row: with the
-# partition's 192.78 um, 1,399 rows of 0.27 um. At 185.0 the core took a
-# 1,400th row, and once the lane input's byte copy widened the partition by
-# 0.108 um (96.93 um, from its synthesized area at 52%), the die came to
-# 161,040 um2 against the 161,000 frozen with the RTL. The pattern table
-# stands 166.6 um high in it.
-export COATI_BAND = 184.9
+# The outline follows the partition's abstract, whose width follows its
+# synthesized area at 52%. The lane input's byte copy widened it by 0.108 um
+# (96.93 um), and with channels of 12.0 um the die came to 161,040 um2
+# against the 161,000 frozen with the RTL. The channels are 11.9 um, within
+# the plan's 12 um at most, which gives 424.548 x 379.08 um, 160,938 um2.
+# The height stays, since the mesh straps follow the die's height: with a
+# band 0.27 um lower, an M8 strap overlapped the ends of the partitions' M7
+# straps by 0.03 um and the grid drew V7 cuts that M7 does not enclose
+# (V7.AUX.1 at the partitions' north edge, build of commit affc6c4).
+export COATI_PARTITION_CHANNEL = 11.9
+export COATI_BAND = 185.0
 export COATI_KEEP_OUT = 60.0
 export COATI_DEEP_CHANNEL = 14.0
 export COATI_TABLE_GAP = 2.0
