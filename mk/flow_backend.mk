@@ -68,8 +68,11 @@ coati_matcher-route: coati_matcher-global-route
 VT_HOLD_MARGIN := 3
 VT_SETUP_MARGIN := 20
 VT_SETUP_TARGET := 10
+# The hold swaps keep off the worst path under the setup margin of each
+# endpoint, which has served the partition in every build.
+VT_PROTECT_PATHS := 1
 VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
-  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET)
+  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_VT_PROTECT_PATHS=$(VT_PROTECT_PATHS)
 
 # final database, netlist and GDS as sign-off names them, after the swaps
 coati_matcher-final: coati_matcher-route
@@ -77,7 +80,7 @@ coati_matcher-final: coati_matcher-route
 	  --input $(BACKEND_CONFIG) flow/coati_matcher/config.mk flow/lib/vt_eco.tcl flow/lib/setup.tcl \
 	    'constraints/coati_matcher/*.sdc' \
 	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(VT_HOLD_MARGIN) vt_setup_margin=$(VT_SETUP_MARGIN) \
-	    vt_setup_target=$(VT_SETUP_TARGET) \
+	    vt_setup_target=$(VT_SETUP_TARGET) vt_protect_paths=$(VT_PROTECT_PATHS) \
 	  --upstream $(call stamp,coati_matcher,route) \
 	  --output $(MATCHER_RESULTS)/6_final.odb $(MATCHER_RESULTS)/6_final.gds $(MATCHER_RESULTS)/6_final.v \
 	  -- sh -c "if [ -f $(MATCHER_RESULTS)/5_route_routed.odb ]; then cp $(MATCHER_RESULTS)/5_route_routed.odb $(MATCHER_RESULTS)/5_route.odb; \

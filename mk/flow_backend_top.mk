@@ -75,15 +75,21 @@ coati_sme-route: coati_sme-global-route
 # on paths under 30 ps at SS are kept from the hold swaps.
 TOP_VT_HOLD_MARGIN := 8
 TOP_VT_SETUP_MARGIN := 30
+# Every path under the margin is kept from the hold swaps, up to 100 an
+# endpoint, not only the worst of each: in the build of commit c3111e4 a
+# hold swap slowed a synchronizer flop whose path to the pattern table's
+# address was the second of its endpoint at 18 ps, setup fell from 18.1 to
+# 8.5 ps, and the check pass stopped the stage.
+TOP_VT_PROTECT_PATHS := 100
 TOP_VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
-  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_PARTITION_ARRIVALS=$(CURDIR)/$(VIEWS)/coati_matcher_FF.arrivals.csv
+  COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_VT_PROTECT_PATHS=$(TOP_VT_PROTECT_PATHS) COATI_PARTITION_ARRIVALS=$(CURDIR)/$(VIEWS)/coati_matcher_FF.arrivals.csv
 
 coati_sme-final: coati_sme-route
 	$(STAMP) --stamp $(call stamp,coati_sme,final) \
 	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/vt_eco.tcl flow/coati_sme/vt_hold.tcl \
 	    flow/lib/setup.tcl 'constraints/coati_sme/*.sdc' \
 	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(TOP_VT_HOLD_MARGIN) vt_setup_margin=$(TOP_VT_SETUP_MARGIN) \
-	    vt_setup_target=$(VT_SETUP_TARGET) \
+	    vt_setup_target=$(VT_SETUP_TARGET) vt_protect_paths=$(TOP_VT_PROTECT_PATHS) \
 	  --upstream $(call stamp,coati_sme,route) $(call stamp,coati_matcher,routed_views) \
 	  --output $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  -- sh -c "if [ -f $(TOP_RESULTS)/5_route_routed.odb ]; then cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb; \

@@ -95,7 +95,10 @@ a tree net that also clocks a clock gate, which fits the gate balance in
 to the feed and leaving the emptied buffer in place. ``wire14157`` hangs
 on the register tree beside two reset registers, and its cause was not
 traced. The ten toggle in every cycle and draw 0.045 mW, 1.8% of the idle
-figure. Removing them is a flow change that was not made here.
+figure. Commit b204aac makes the top's tree step remove every clock buffer
+left without loads, in passes. In the build of commit aac88f4 and after,
+the power runs find no clock buffer on a net without loads, and 603 of the
+top's dummy loads.
 
 The drivers of the 1,348 partition pins in the top all have their
 parasitics in full. Read with the top's SPEF alone, 1,322 of them lack

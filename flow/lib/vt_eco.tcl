@@ -211,13 +211,14 @@ if {$pass eq "setup"} {
   set swaps [swap_paths max $setup_target faster [dict create]]
   write_lines $setup_list $swaps
   write_lines $setup_result [list [format %.3f [worst max]]]
-  # protected: the swapped cells and every cell on a path under the margin
+  # protected: the swapped cells and every cell on a path under the margin,
+  # up to COATI_VT_PROTECT_PATHS paths an endpoint (the level's setting)
   set protected [dict create]
   foreach swap $swaps {
     dict set protected [lindex $swap 0] 1
   }
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $setup_margin] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 \
+                  -endpoint_path_count [setting COATI_VT_PROTECT_PATHS] -slack_max $setup_margin] {
     foreach entry [path_cells $path] {
       dict set protected [[sta::sta_to_db_inst [lindex $entry 0]] getName] 1
     }
