@@ -72,15 +72,17 @@ coati_sme-route: coati_sme-global-route
 # (flow/coati_sme/vt_hold.tcl), since the views state the latest only.
 # At SS a path from partition 3's report_valid read 19.4 ps or more at the
 # top and -7.5 ps flat once hold swaps had slowed it in a trial, so cells
-# on paths under 30 ps at SS are kept from the hold swaps.
+# on paths under 40 ps at SS are kept from the hold swaps. One flop taken
+# from LVT to RVT costs up to 26.5 ps at SS: in the build of commit c3111e4
+# a synchronizer flop's path to the pattern table's address went from 35.1
+# to 8.6 ps with that one swap, under the 30 ps kept before.
 TOP_VT_HOLD_MARGIN := 8
-TOP_VT_SETUP_MARGIN := 30
-# Every path under the margin is kept from the hold swaps, up to 100 an
-# endpoint, not only the worst of each: in the build of commit c3111e4 a
-# hold swap slowed a synchronizer flop whose path to the pattern table's
-# address was the second of its endpoint at 18 ps, setup fell from 18.1 to
-# 8.5 ps, and the check pass stopped the stage.
-TOP_VT_PROTECT_PATHS := 100
+TOP_VT_SETUP_MARGIN := 40
+# Every cell with an output under the margin is kept from the hold swaps
+# (COATI_VT_PROTECT_PATHS = 0), not only the cells of each endpoint's
+# worst path: the synchronizer flop's path was one of many into the pattern
+# table's address, and 100 paths an endpoint did not reach it.
+TOP_VT_PROTECT_PATHS := 0
 TOP_VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
   COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_VT_PROTECT_PATHS=$(TOP_VT_PROTECT_PATHS) COATI_PARTITION_ARRIVALS=$(CURDIR)/$(VIEWS)/coati_matcher_FF.arrivals.csv
 

@@ -211,16 +211,32 @@ if {$pass eq "setup"} {
   set swaps [swap_paths max $setup_target faster [dict create]]
   write_lines $setup_list $swaps
   write_lines $setup_result [list [format %.3f [worst max]]]
-  # protected: the swapped cells and every cell on a path under the margin,
-  # up to COATI_VT_PROTECT_PATHS paths an endpoint (the level's setting)
+  # protected: the swapped cells and every cell on a path under the margin.
+  # With COATI_VT_PROTECT_PATHS at 0 that is every cell with an output pin
+  # whose setup slack is under the margin, whatever path it lies on;
+  # otherwise the cells of that many of each endpoint's worst paths.
   set protected [dict create]
   foreach swap $swaps {
     dict set protected [lindex $swap 0] 1
   }
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 \
-                  -endpoint_path_count [setting COATI_VT_PROTECT_PATHS] -slack_max $setup_margin] {
-    foreach entry [path_cells $path] {
-      dict set protected [[sta::sta_to_db_inst [lindex $entry 0]] getName] 1
+  set per_endpoint [setting COATI_VT_PROTECT_PATHS]
+  if {$per_endpoint == 0} {
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack >= $setup_margin} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![[$inst getMaster] isBlock]} {
+        dict set protected [$inst getName] 1
+      }
+    }
+  } else {
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 \
+                    -endpoint_path_count $per_endpoint -slack_max $setup_margin] {
+      foreach entry [path_cells $path] {
+        dict set protected [[sta::sta_to_db_inst [lindex $entry 0]] getName] 1
+      }
     }
   }
   write_lines $protect_list [dict keys $protected]
