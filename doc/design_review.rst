@@ -400,14 +400,16 @@ of commit 44e9bea unless the row says otherwise
        walk on 3 byte values in 256. With the full-load set loaded, every
        byte reads level 1 and random payload draws 44.9% of full load.
      - Serious
-     - Open. The requirements do not say which pattern set partial load
-       loads. The item stays in ``signoff/pending`` with both figures.
-     - ``scripts/power_ratios.py`` and ``scripts/power_by_unit.py`` on
-       the final netlists of the release 1.1 build (and before it of the
-       build of commit e5ff5b1) with the random-payload case regenerated
-       from the full-load set, in a scratch copy: 44.9% in both
-       (``runs/coati_sme_power.rst``, section Random payload on the
-       full-load pattern set)
+     - All three power runs load the full-load set with all lanes enabled
+       (commit ab77002), as the plan's section Power states. The lane
+       input changes of commit 512e2a5 took random payload to 39.8% on the
+       final netlists of the build of commit aac88f4, and 40.2% in that of
+       commit affc6c4, whose top differs by one row. Open in
+       ``signoff/pending`` until a release build meets it.
+     - ``make power-ratios`` and ``make power-by-unit`` on the final
+       netlists of those builds (``runs/coati_sme_power.rst``, section
+       Builds after release 1.1); ``scripts/workload_stats.py`` for the
+       walks and bit changes on this configuration
    * - R-3
      - The views state each output's latest clock-to-output, so hold on
        paths that a level launches reads optimistic through its views: up

@@ -129,19 +129,19 @@ Outline
 =====================  ====================  ====================
 Figure                 ``coati_matcher``     ``coati_sme``
 =====================  ====================  ====================
-Die (um)               96.822 x 192.780      424.386 x 379.080
-Core (um)              95.742 x 191.700      423.306 x 378.000
-Die area (um2)         18,665                160,876
-Core area (um2)        18,353.7              160,010
-Utilization            52.2%                 not a target
+Die (um)               96.930 x 192.780      424.548 x 379.080
+Core (um)              95.850 x 191.700      423.468 x 378.000
+Die area (um2)         18,686                160,938
+Core area (um2)        18,374.4              160,071
+Utilization            52.3%                 not a target
 =====================  ====================  ====================
 
 The core lies 0.54 um inside the die on each side. The partition's outline
 is set from its synthesized area at 52% utilization and an aspect of 1:2
 (``flow/coati_matcher/outline.tcl``). The top is four partitions wide with
-three 12 um channels between them, and one partition plus a 185 um band
+three 11.9 um channels between them, and one partition plus a 185 um band
 tall, snapped to sites and rows (``flow/coati_sme/outline.tcl``). The
-figures come from ``runs/placement.rst`` and ``runs/signoff.csv``, and
+figures come from the build of commit c3111e4 (``runs/build_c3111e4.rst``), and
 ``doc/plan.rst``, section Floorplan, describes what lies where.
 
 The partitions stand along the south edge, partition 0 (``g_column[0]``) at
@@ -173,8 +173,8 @@ pins are its M6 straps. You connect neither, since the top does.
 Keep-out and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A 60 x 60 um keep-out at the top's north-east corner (x from 364.386 to
-424.386 um, y from 319.08 to 379.08 um) is left for the chip's process and
+A 60 x 60 um keep-out at the top's north-east corner (x from 364.548 to
+424.548 um, y from 319.08 to 379.08 um) is left for the chip's process and
 voltage monitor. It has no rows, a placement blockage and routing
 obstructions on M1 to M7 (``flow/coati_sme/macros.tcl``). Only the M8 and
 M9 power mesh passes over it. The egress pins stay at least 2 um below it.

@@ -492,9 +492,13 @@ Top
 ~~~
 
 The four partitions stand side by side along the south edge, P0 at the
-west, placed R0 with 12 um channels that hold no cells. The band above them
-is 185 um tall, because the 2048x39 pattern table stands 166.6 um high, which
-gives a die of 424.4 x 379.1 um (``make coati_sme-place``, commit 139c27f).
+west, placed R0 with 11.9 um channels that hold no cells, within the 12 um
+at most. The band above them is 185 um tall, because the 2048x39 pattern
+table stands 166.6 um high, which gives a die of 424.5 x 379.1 um, 160,938
+um2, within the 161,000 um2 frozen with the RTL (commit c3111e4). The
+channels were 12 um until the lane input's byte copy widened the partition
+by 0.108 um; the die's height stays, since the mesh's M8 straps follow it
+(``runs/build_affc6c4.rst``).
 The distributor and configuration decoder are at the west, next to the
 ingress and scan pins, the lane feeders above their partitions' ports, the
 arbiter and the four deep-level SRAMs in the middle of the band, the merge
@@ -596,7 +600,9 @@ each partition 0.4%, from its pins to its cells. The bumps are one 50 um array
 over the die with VDD and VSS in a checkerboard, so the nearest bump of the
 same rail is 70.7 um away.
 
-The array is centred on the die, 9 by 8 bumps on the 424.4 x 379.1 um die.
+The array is 9 by 8 bumps, written for the 424.4 x 379.1 um die of commit
+139c27f and centred on it; on the 424.5 um wide die it leaves 12.19 and
+12.35 um to the west and east edges (``make check-bumps-floorplan``).
 The M8 and M9 mesh is drawn from the same lattice: one 1.6 um strap of each
 rail every 6.25 um, an eighth of the bump pitch, VSS and VDD alternating,
 with a pair centred on every row of bumps on M8 and on every column on M9.

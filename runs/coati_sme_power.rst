@@ -10,15 +10,159 @@ estimated beside them from the requirements' figures, scaled by their enable
 rates. Glitches are not counted. The check failed, as it should, on a
 tighter idle limit and on an activity file with 40% of its cells removed.
 
-On the full load that the requirements define (commit 81df07a), the
-release 1.1 build (commit 44e9bea) gives idle 10.7% and random payload
-35.7% of full load, both within their limits. Against the earlier, lighter
-full load the same design read 12.4% and 41.3%, a miss. Random payload
-loads the letter set; with the full-load pattern set loaded it draws
-44.9% (10.682 mW), and since the requirements do not fix that pattern set the
-item stays open in ``signoff/pending``. The records below run from the
-newest measurement to the first, and the earlier logbook is in the git
-history of this file.
+From commit ab77002 full load, random payload and idle load one
+configuration, the full-load pattern set with all lanes enabled. On it,
+release 1.1 (commit 44e9bea) drew 44.9% of full load on random payload,
+and the current RTL draws 39.8% to 40.2% in three builds that differ only
+in the top's layout: the requirement of at most 40% is not met with a
+margin, and the item stays open in ``signoff/pending``. Idle is 10.9% to
+11.4%. Release 1.1's own figures (35.7% and 10.7%) were measured with the
+letter set loaded for random payload, and are a reading. The records below
+run from the newest measurement to the first, and the earlier logbook is
+in the git history of this file.
+
+Builds after release 1.1
+------------------------
+
+From commit ab77002 all three runs load one configuration, the full-load
+pattern set with all eight lanes enabled (``doc/plan.rst``, section Power).
+``make power-ratios`` on the final netlists of both levels with their
+extracted wires:
+
+=================================================  =========  ===========  ======  ======  =====
+Build                                              Full (mW)  Random (mW)  Idle    Random  Idle
+=================================================  =========  ===========  ======  ======  =====
+Release 1.1 netlists, scratch run (below)          23.775     10.682               44.9%
+Commit aac88f4 (``runs/build_aac88f4.rst``)        23.393     9.318        2.557   39.8%   10.9%
+Commit affc6c4 (``runs/build_affc6c4.rst``)        23.504     9.453        2.668   40.2%   11.4%
+Commit c3111e4, top's final stage run again        23.519     9.437        2.678   40.1%   11.4%
+=================================================  =========  ===========  ======  ======  =====
+
+The partition is the same in all three builds, byte for byte; only the
+top's layout differs. Its outline moved by one row of height or 0.3 um of
+width between them, and the ratio moved by 0.4 points, nearly all of it in
+the top's clock (random payload 4.627, 4.773 and 4.745 mW, idle 2.232,
+2.344 and 2.353 mW). A margin of 0.2 points, as in the build of
+commit aac88f4, is within what a layout change moves, and short of the
+38% that leaves room for glitches. None of these builds is a release.
+
+Attempts on the full-load configuration
+---------------------------------------
+
+Release 1.1 drew 44.9% on random payload with this configuration (section
+Random payload on the full-load pattern set, below). Each change was
+estimated from ``make power-by-unit`` before it was made, and then measured
+on the partition after its tree step with estimated wires, under the
+release 1.1 top's final netlist and wires (``scripts/power_ratios.py``,
+standard cells, mW). The rows after the first are cumulative.
+
+============================================================  ======  ======  =====  ======  =====
+Partition RTL (tree step, estimated wires)                    Full    Random  Idle   Random  Idle
+============================================================  ======  ======  =====  ======  =====
+Release 1.1 (commit 44e9bea)                                  24.000  10.820  2.548  45.1%   10.6%
+1. Copy of the broadcast byte for levels 2 to 5 and the       23.813  9.674   2.551  40.6%   10.7%
+gathering pipeline; report offset derived, not registered
+2. One gate for the lane input's control, input, byte and     23.734  9.518   2.551  40.1%   10.7%
+broadcast registers in place of four
+3. The offset enters the report bundle only with a report     23.674  9.420   2.548  39.8%   10.8%
+(commit 512e2a5 as committed)
+============================================================  ======  ======  =====  ======  =====
+
+1. Before it, levels 2 to 5 and the gathering pipelines drew 0.87 mW on
+   random payload, 0.82 mW of it combinational, where the broadcast byte
+   drove the label compares and captures of stages that held no walk, and
+   the ``report_offset`` register was loaded with nearly every byte. The
+   run gave 1.15 mW less: levels 2 to 5 and the gathering pipelines fell
+   from 0.87 to 0.17 mW and the lane inputs from 1.87 to 1.46 mW (four
+   copies; the first figures on the release 1.1 netlists, the second on
+   the tree-step partition), while the report FIFOs rose from 0.11 to
+   0.16 mW (item 3).
+2. Each of the lane input's four gates drove 3 to 16 registers and was
+   open in nearly every cycle of traffic, and the tree builder gave each a
+   tree of three BUFx8 buffers: 0.124 mW a lane against 0.089 mW with one
+   gate (``make power-by-unit`` on the tree-step partition). The run gave
+   0.16 mW less.
+3. The review of change 1 found that the derived offset moved the report
+   FIFO's inputs in cycles without a report, 1.93 bit changes a lane and
+   cycle against 0.065 with the register (``doc/design_review.rst``, L-2).
+   The mask gave 0.10 mW less.
+
+Commit b204aac removes the clock buffers that drove no load (0.045 mW in
+every cycle), and commit aac88f4 splits one spread clock gate for port
+skew. On the final netlists of both levels the build of commit aac88f4 gave
+39.8% (9.318 of 23.393 mW) and 10.9%, the build of commit affc6c4, whose
+top is one row lower, 40.2% (9.453 of 23.504 mW) and 11.4%
+(``runs/build_affc6c4.rst``), and the build of commit c3111e4 with the
+top's final stage run again by hand 40.1% and 11.4% (section Builds after
+release 1.1).
+
+Random payload on the full-load configuration
+---------------------------------------------
+
+``scripts/workload_stats.py`` on the engine's bench on RTL (commit
+c3111e4), over the power window of 1,280 cycles. Counts are per
+``core_clk`` cycle, register figures the changes per bit and cycle.
+
+============================================  ==========  ==============
+Per ``core_clk`` cycle                        Full load   Random payload
+============================================  ==========  ==============
+Level 0 SRAM enables, all lanes               8.000       8.000
+Level 1 SRAM enables, all lanes               8.000       8.000
+Level 2 SRAM enables, all lanes               7.969       0.041
+Level 3 SRAM enables, all lanes               7.937       0.001
+Level 4 and 5 SRAM enables, all lanes         7.905       0.000
+                                              7.873
+Walks leaving the gathering pipelines         0.981       0.000
+Deep level 6 to 9 walks                       0.978 to    0.000
+                                              0.965
+Records into the egress FIFO                  0.611       0.001
+Ingress registers, tdata                      0.564       0.499
+Lane feeder output and lane input byte        0.527       0.502
+Level 1 broadcast byte                        0.527       0.502
+Level 2 to 5 and gathering byte               0.526       0.005
+Root table read and level 1 node index        0.527       0.502
+Level 2 node index                            0.527       0.004
+Level 3 to 5 node index                       0.525 to    0.000
+                                              0.521
+Gathering stage 1 and 2 bytes                 0.123,      0.000
+                                              0.119
+Deep level 6 to 9 stage bytes                 0.524 to    0.000
+                                              0.518
+============================================  ==========  ==============
+
+Every byte value is a valid root entry, so every random byte reads the
+root table and level 1, and level 1's node index changes as often as the
+byte. About one walk in 200 passes level 1, a few reach level 3 and none
+reaches level 4 in the window. The copy of the byte for levels 2 to 5 changes 0.005 of its
+bits a cycle, against 0.502 for level 1's byte.
+
+Standard-cell power by unit on random payload, four partition copies
+together (``make power-by-unit`` in the build of commit aac88f4, against
+the scratch run on the release 1.1 netlists below):
+
+==================================  ============  ===============
+Unit, random payload (mW)           Release 1.1   Commit aac88f4
+==================================  ============  ===============
+Lane inputs                         1.872         1.223
+Level 1                             0.594         0.598
+Levels 2 to 5                       0.573         0.135
+Gathering pipelines                 0.300         0.031
+Report FIFOs                        0.114         0.072
+Partition clock distribution                      0.851
+Top clock distribution (trunk)                    1.110
+Ingress and lane feeders                          3.811
+Engine, all units                   10.683        9.318
+==================================  ============  ===============
+
+Of the 9.318 mW, 5.642 mW is clock: the top's trunk (1.110 mW) and the
+partitions' trees above their gates (0.851 mW) run in every cycle, idle
+too, and the ingress and lane feeders (0.667 and 0.801 mW of clock) carry
+every beat. Level 1 reads every byte and the lane inputs take every byte,
+as the configuration asks. What is left to cut lies in the always-on
+clock trees and the byte path ahead of level 1, which full load shares.
+OpenSTA reads no activity on the SRAMs' read data pins in these runs.
+The cause, and the power of the nets that this leaves out, were not looked
+into.
 
 Release 1.1 build
 -----------------

@@ -117,3 +117,11 @@ coati_sme_grt_44e9bea,coati_sme,5_1_grt,-0.0861,,0.0098,0,,86732,44e9bea
 coati_sme_signoff_44e9bea,coati_sme,signoff,0.0116,,0.0080,,0,160876,44e9bea
 coati_sme_signoff_release_44e9bea,coati_sme,signoff_release,0.0116,,0.0080,,0,160876,44e9bea
 coati_sme_flat_timing_44e9bea,coati_sme,flat_timing,0.0111,,0.0008,,,,44e9bea
+coati_matcher_signoff_aac88f4,coati_matcher,signoff,0.0256,,0.0061,,0,18686,aac88f4
+coati_sme_signoff_aac88f4,coati_sme,signoff,0.0039,,0.0021,,0,161040,aac88f4
+coati_sme_flat_timing_aac88f4,coati_sme,flat_timing,0.0039,,0.0021,,,,aac88f4
+coati_sme_signoff_affc6c4,coati_sme,signoff,-0.0450,,0.0081,,42,160925,affc6c4
+coati_sme_flat_timing_affc6c4,coati_sme,flat_timing,-0.0383,,0.0075,,,,affc6c4
+coati_matcher_signoff_release_c3111e4,coati_matcher,signoff_release,0.0256,,0.0061,,0,18686,c3111e4
+coati_sme_grt_c3111e4,coati_sme,5_1_grt,0.0008,,0.0100,0,,86792,c3111e4
+coati_sme_flat_timing_c3111e4_rerun,coati_sme,flat_timing,0.0181,,0.0053,,,,c3111e4+e57bf68
