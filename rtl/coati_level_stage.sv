@@ -52,10 +52,15 @@ module coati_level_stage
   // keep a waiting walk on its node
   assign stay = hold && valid && !ended;
 
-  // The SRAM address is one AND-OR of the arriving child, the held node and
-  // the configuration address. At most one term is non-zero, and only the
-  // first depends on the level above in this cycle.
-  assign read_node = arrive_node | ({NODE_W{stay}} & node) | ({NODE_W{cfg_write}} & cfg_addr);
+  // The SRAM address is the configuration address during a write, and else
+  // the arriving child or the held node, of which at most one is non-zero.
+  // A write made by the core reset's flush can meet a walk that arrives or
+  // waits here; the write then goes to its own node, and the walk, whose
+  // reports the top discards, reads that node. cfg_write comes from a
+  // register, so the arriving child, the one term that depends on the level
+  // above in this cycle, still passes a single AND-OR.
+  assign read_node = ({NODE_W{!cfg_write}} & (arrive_node | ({NODE_W{stay}} & node)))
+                   | ({NODE_W{cfg_write}} & cfg_addr);
   assign read_enable = arrive || stay || cfg_write;
 
   // clock the SRAM only for an access
