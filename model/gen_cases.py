@@ -876,6 +876,68 @@ def sme_config_reset_drain(out):
     write_sme(out, "config_reset_drain", beats)
 
 
+# Cycles before the configuration packet and from its data beat to the reset.
+WALK_HEADER_GAP = 40
+WALK_RESET_GAP = 53
+
+
+def sme_config_reset_walk(out):
+    """A local node rewritten while a stalled lane holds a walk on that level, with a core reset in the flush.
+
+    A burst of "A" against "A" to "AAAAA" makes one record per local level and
+    byte, so the lane stalls behind the egress with a walk waiting on every
+    local level. The reset falls while it still waits, so the flush writes the
+    node while that walk holds its level's SRAM address. After the release the
+    chain "QRSTUVWXY" reads the new word in every lane, the burst lane last,
+    and "AAAAA" reads the walk's old nodes.
+    """
+    rng = random.Random(241)
+    chain = b"QRSTUVWXY"
+    nested = [b"A" * length for length in range(1, LOCAL_LEVELS + 1)]
+    prefixes = [chain[:length] for length in range(1, len(chain) + 1)]
+
+    # Filler patterns over bytes that the payload never holds move the
+    # nodes of both chains away from index 0 and 1, where the OR of the two
+    # would name one of them.
+    patterns = random_pattern_set(rng, b"0123BCDE", 120, min_length=3, required=nested + prefixes)
+    tables = compile_trie(patterns, entry_table(rng))
+    beats = config_beats(tables)
+    words = tables.copy()
+
+    # Bursts in lanes 4, 1, 6, 3 and 0 reach every partition and both of its lanes.
+    for number, level in enumerate(range(1, LOCAL_LEVELS + 1)):
+        burst_lane = (5 * number + 4) % 8
+        waiting = tables.node_index[nested[level - 1]]
+        target = tables.node_index[chain[:level]]
+        if waiting | target in (waiting, target):
+            raise ValueError(f"level {level}: nodes {waiting} and {target} OR to one of them")
+
+        # clear the match flag of the chain's node
+        node = decode_node(words.levels[level][target])
+        if not node.match:
+            raise ValueError(f"level {level}: node {target} ends no pattern")
+        word = node_word(node.labels, node.children, False, 0)
+        words.write(level, target, word)
+
+        # stall one lane with a walk on every local level
+        burst = round_robin({burst_lane: packet_stream([b"A" * rng.randint(140, 160)])})
+        beats += with_event(burst, EVENT_DRAIN)
+        update = packet_beats(level, target, [word])
+        update[0].gap = WALK_HEADER_GAP
+        beats += update
+
+        # read the chain in the other lanes, then in the burst lane
+        others = [lane for lane in range(8) if lane != burst_lane]
+        readers = round_robin({lane: packet_stream([chain]) for lane in others})
+        readers += round_robin({burst_lane: packet_stream([chain])})
+        readers += round_robin({lane: packet_stream([nested[-1]]) for lane in range(8)})
+        beats += timed_reset(readers, WALK_RESET_GAP)
+        print(f"  level {level}: node {target} of {chain[:level]!r} loses its match flag, walk waits on node "
+              f"{waiting}, so the OR is node {waiting | target}; burst of {len(burst)} beats in lane "
+              f"{burst_lane}, reset {WALK_RESET_GAP} cycles after the data beat")
+    write_sme(out, "config_reset_walk", beats)
+
+
 CASES = {
     "matcher_workload": matcher_workload,
     "matcher_nested": matcher_nested,
@@ -902,6 +964,7 @@ CASES = {
     "sme_reset_phase": sme_reset_phase,
     "sme_config_reset_idle": sme_config_reset_idle,
     "sme_config_reset_drain": sme_config_reset_drain,
+    "sme_config_reset_walk": sme_config_reset_walk,
 }
 
 
