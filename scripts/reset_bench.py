@@ -16,7 +16,8 @@ resets fall at a given cycle, without waiting for the records ahead of them:
   until the reset reaches the egress side (doc/interface.rst, Resets), and
   the check that no record is presented between the release and the first
   beat starts no earlier, also after a reset shorter than four edges;
-* its runs are the cases config_reset_idle and config_reset_drain.
+* its runs are the cases config_reset_idle, config_reset_drain and
+  config_reset_walk.
 
 Every edit must match exactly once, so a change of the top bench stops the
 generator instead of giving a bench that is not the top bench plus these edits.
@@ -58,9 +59,9 @@ EDITS = [
      "  int closure_edges = 0;\n"),
     ("    string names [12] = '{\"workload\", \"random_payload\", \"idle\", \"core_reset\", \"egress_reset\", \"replace\",\n"
      "                          \"limits\", \"contention\", \"lanes\", \"wrap\", \"isolated\", \"reset_phase\"};\n",
-     "    string names [14] = '{\"workload\", \"random_payload\", \"idle\", \"core_reset\", \"egress_reset\", \"replace\",\n"
+     "    string names [15] = '{\"workload\", \"random_payload\", \"idle\", \"core_reset\", \"egress_reset\", \"replace\",\n"
      "                          \"limits\", \"contention\", \"lanes\", \"wrap\", \"isolated\", \"reset_phase\",\n"
-     "                          \"config_reset_idle\", \"config_reset_drain\"};\n"),
+     "                          \"config_reset_idle\", \"config_reset_drain\", \"config_reset_walk\"};\n"),
     ("      if (beat_event > EVENT_DRAIN) begin\n"
      "        abort_run($sformatf(\"ingress beat %0d has unknown event %0d\", i, beat_event));\n"
      "      end\n",

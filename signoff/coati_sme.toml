@@ -79,11 +79,12 @@ reason = "each match record is a one-beat packet, so TLAST is high with every re
 # that the configuration beats before it don't count.
 # The top bench with core resets that fall at a given cycle, generated from
 # it by scripts/reset_bench.py: configuration writes that a core reset cuts,
-# on an idle engine and with records still to leave.
+# on an idle engine, with records still to leave and with a walk waiting on
+# the written level.
 [[extra_bench]]
 top = "coati_sme_reset_tb"
 files = ["tb/coati_sme_reset_tb.sv"]
-plusargs = ["+test=config_reset_idle", "+test=config_reset_drain"]
+plusargs = ["+test=config_reset_idle", "+test=config_reset_drain", "+test=config_reset_walk"]
 
 [power]
 workload = "test=workload"

@@ -268,9 +268,9 @@ module coati_sme_reset_tb;
 
   // pick the per-test settings
   task automatic choose_settings();
-    string names [14] = '{"workload", "random_payload", "idle", "core_reset", "egress_reset", "replace",
+    string names [15] = '{"workload", "random_payload", "idle", "core_reset", "egress_reset", "replace",
                           "limits", "contention", "lanes", "wrap", "isolated", "reset_phase",
-                          "config_reset_idle", "config_reset_drain"};
+                          "config_reset_idle", "config_reset_drain", "config_reset_walk"};
     run_index = -1;
     foreach (names[i]) begin
       if (names[i] == test_name) begin
