@@ -15,7 +15,7 @@ from coati_model import (EVENT_CORE_RESET, EVENT_DRAIN, EVENT_EGRESS_RESET, EVEN
                          EVENT_SHORT_FENCE, EVENT_SHORT_RESET, EVENT_TIMED_CORE_RESET, LOCAL_LEVELS, MARKER_ENTRY,
                          TABLE_LANE_ENABLE, TABLE_PATTERN, TABLE_ROOT, LaneByte, PartitionModel, compile_trie,
                          config_packets, decode_node, image_writes, lane_enable_packet, node_word,
-                         partition_writes, run_top)
+                         partition_writes, run_top, walk_matches)
 from coati_model.config import packet_beats
 from coati_model.casefiles import write_counts, write_hex
 from coati_model.patterns import entry_table, random_pattern_set
@@ -889,28 +889,40 @@ def sme_config_reset_walk(out):
     local level. The reset falls while it still waits, so the flush writes the
     node while that walk holds its level's SRAM address. After the release the
     chain "QRSTUVWXY" reads the new word in every lane, the burst lane last,
-    and "AAAAA" reads the walk's old nodes.
+    "AAAAA" reads the walk's old nodes, and a filler pattern reads the node
+    whose index is the OR of the written node's and the walk's.
     """
     rng = random.Random(241)
     chain = b"QRSTUVWXY"
     nested = [b"A" * length for length in range(1, LOCAL_LEVELS + 1)]
     prefixes = [chain[:length] for length in range(1, len(chain) + 1)]
 
-    # Filler patterns over bytes that the payload never holds move the
-    # nodes of both chains away from index 0 and 1, where the OR of the two
-    # would name one of them.
-    patterns = random_pattern_set(rng, b"0123BCDE", 120, min_length=3, required=nested + prefixes)
+    # Filler bytes sort below "A", between "A" and "Q" and above "Y". With
+    # more of them above "Y" than below "A", the OR of the two chains' node
+    # indices at a local level mostly names a filler node, and the checks
+    # below stop the generator where it does not.
+    patterns = random_pattern_set(rng, b"0123BCDEuvwxyz", 120, min_length=3, required=nested + prefixes)
     tables = compile_trie(patterns, entry_table(rng))
     beats = config_beats(tables)
     words = tables.copy()
+    level_prefixes = {(len(prefix), index): prefix for prefix, index in tables.node_index.items()}
 
     # Bursts in lanes 4, 1, 6, 3 and 0 reach every partition and both of its lanes.
     for number, level in enumerate(range(1, LOCAL_LEVELS + 1)):
         burst_lane = (5 * number + 4) % 8
         waiting = tables.node_index[nested[level - 1]]
         target = tables.node_index[chain[:level]]
-        if waiting | target in (waiting, target):
+        crossed = waiting | target
+        if crossed in (waiting, target):
             raise ValueError(f"level {level}: nodes {waiting} and {target} OR to one of them")
+        if crossed >= tables.node_counts[level]:
+            raise ValueError(f"level {level}: nodes {waiting} and {target} OR to node {crossed}, "
+                             f"past the level's {tables.node_counts[level]} nodes")
+
+        # find the shortest pattern through the crossed node
+        crossed_prefix = level_prefixes[level, crossed]
+        filler = min((text for text, _ in patterns if text.startswith(crossed_prefix)),
+                     key=lambda text: (len(text), text))
 
         # clear the match flag of the chain's node
         node = decode_node(words.levels[level][target])
@@ -919,6 +931,13 @@ def sme_config_reset_walk(out):
         word = node_word(node.labels, node.children, False, 0)
         words.write(level, target, word)
 
+        # The filler pattern's records must change if the crossed node took
+        # the written word, else a write that lands there goes unseen.
+        stray = words.copy()
+        stray.write(level, crossed, word)
+        if walk_matches(stray, filler) == walk_matches(words, filler):
+            raise ValueError(f"level {level}: {filler!r} reads the same records with node {crossed} rewritten")
+
         # stall one lane with a walk on every local level
         burst = round_robin({burst_lane: packet_stream([b"A" * rng.randint(140, 160)])})
         beats += with_event(burst, EVENT_DRAIN)
@@ -926,15 +945,16 @@ def sme_config_reset_walk(out):
         update[0].gap = WALK_HEADER_GAP
         beats += update
 
-        # read the chain in the other lanes, then in the burst lane
+        # read the chain, the burst lane last, then "AAAAA" and the filler pattern
         others = [lane for lane in range(8) if lane != burst_lane]
         readers = round_robin({lane: packet_stream([chain]) for lane in others})
         readers += round_robin({burst_lane: packet_stream([chain])})
         readers += round_robin({lane: packet_stream([nested[-1]]) for lane in range(8)})
+        readers += round_robin({lane: packet_stream([filler]) for lane in range(8)})
         beats += timed_reset(readers, WALK_RESET_GAP)
         print(f"  level {level}: node {target} of {chain[:level]!r} loses its match flag, walk waits on node "
-              f"{waiting}, so the OR is node {waiting | target}; burst of {len(burst)} beats in lane "
-              f"{burst_lane}, reset {WALK_RESET_GAP} cycles after the data beat")
+              f"{waiting}, so the OR is node {crossed} of {crossed_prefix!r}, read by {filler!r}; burst of "
+              f"{len(burst)} beats in lane {burst_lane}, reset {WALK_RESET_GAP} cycles after the data beat")
     write_sme(out, "config_reset_walk", beats)
 
 
