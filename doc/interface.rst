@@ -609,9 +609,11 @@ Lane behaviour at the partition
   ``lane_in_idle`` bits have been high for a cycle, and offers no byte while
   ``cfg_fence`` is high. The one exception is a core reset, whose writes
   come in the 12 cycles before ``rst_n`` falls. A write then can meet a
-  walk, and the top discards every report and hand-off walk of that span. A lane whose packet is unfinished ends it, as
-  described in `The fence`_, in the first cycle in which ``cfg_fence`` is
-  high and the lane took no byte in the cycle before.
+  walk that arrives at its level or waits there. It is still written at its
+  address in both lanes and changes no other word, and the top discards
+  every report and hand-off walk of that span. A lane whose packet is
+  unfinished ends it, as described in `The fence`_, in the first cycle in
+  which ``cfg_fence`` is high and the lane took no byte in the cycle before.
 * Reset. While ``rst_n`` is low, ``lane_in_ready``, ``report_valid`` and
   ``handoff_valid`` are low and every lane, queue and counter is cleared. The
   sequence number and offset counters restart at 0. ``lane_in_ready`` rises
