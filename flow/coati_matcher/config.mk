@@ -28,7 +28,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan: outline from the synthesized area
-export COATI_UTILIZATION = 52
+# The target is 52.2%, not 52%, since the level stage's configuration
+# address select took the die at 52% to 18,723 um2, over the frozen outline's
+# 18,700 um2.
+export COATI_UTILIZATION = 52.2
 export COATI_ASPECT = 2.0
 export COATI_MIN_CHANNEL = 12.0
 export COATI_SRAM_GAP = 2.0
