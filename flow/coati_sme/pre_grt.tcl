@@ -18,16 +18,10 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.25
 # only, so that the repair leaves them 25 ps more hold than the flow's
 # margin. The session's SDC carries it into the routed stages' reports;
 # sign-off and the final stage's swaps read constraints/coati_sme/ports.sdc,
-# which keeps 0. The ingress inputs get the same margin: their capture
-# registers (u_ingress.captured) are clocked through an ungated branch that
-# the routed wires also read later, and the build of commit db56adb left
-# them at +10.0 ps after this repair and -6.5 ps at FF once routed.
+# which keeps 0.
 source /opt/signoff/sdc.tcl
 set scan_in_hold_margin 25
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -$scan_in_hold_margin $core_chain_inputs
 set_input_delay {*}[at_mean_arrival egress_clk] -min -$scan_in_hold_margin [get_ports {scan_in[9]}]
 puts "coati: chain inputs' minimum input delay -$scan_in_hold_margin ps for the repair after global routing"
-set ingress_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tdest* s_axis_tuser* s_axis_tvalid}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -$scan_in_hold_margin $ingress_inputs
-puts "coati: ingress inputs' minimum input delay -$scan_in_hold_margin ps for the repair after global routing"
