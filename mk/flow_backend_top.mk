@@ -90,9 +90,14 @@ TOP_VT_PROTECT_PATHS := 0
 TOP_VT_ECO_ARGS := COATI_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) COATI_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
   COATI_VT_SETUP_TARGET=$(VT_SETUP_TARGET) COATI_VT_PROTECT_PATHS=$(TOP_VT_PROTECT_PATHS) COATI_PARTITION_ARRIVALS=$(CURDIR)/$(VIEWS)/coati_matcher_FF.arrivals.csv
 
+# The GDS merge takes the partition's layout from a copy whose library
+# cells are empty (scripts/merge_copy.py), since the libraries' own cells,
+# read first, are joined with the partition's copies of them.
+TOP_MERGE_LIBRARIES := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 coati_sme-final: coati_sme-route
 	$(STAMP) --stamp $(call stamp,coati_sme,final) \
-	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/vt_eco.tcl flow/coati_sme/vt_slew.tcl flow/coati_sme/vt_hold.tcl \
+	  --input $(TOP_BACKEND_CONFIG) flow/coati_sme/config.mk flow/lib/vt_eco.tcl flow/coati_sme/vt_slew.tcl flow/coati_sme/vt_hold.tcl scripts/merge_copy.py \
 	    flow/lib/setup.tcl 'constraints/coati_sme/*.sdc' \
 	  --setting $(BACKEND_SETTINGS) vt_hold_margin=$(TOP_VT_HOLD_MARGIN) vt_setup_margin=$(TOP_VT_SETUP_MARGIN) \
 	    vt_setup_target=$(VT_SETUP_TARGET) vt_protect_paths=$(TOP_VT_PROTECT_PATHS) \
@@ -106,7 +111,10 @@ coati_sme-final: coati_sme-route
 	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_apply) COATI_ECO_PASS=apply $(TOP_VT_ECO_ARGS) && \
 	    $(call top_backend_run,flow/lib/vt_eco.tcl,5_4_vt_check) COATI_ECO_PASS=check $(TOP_VT_ECO_ARGS) && \
 	    mv $(TOP_RESULTS)/5_route_eco.odb $(TOP_RESULTS)/5_route.odb && \
-	    $(top_backend_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+	    $(PYTHON_EXE) scripts/merge_copy.py $(VIEWS)/coati_matcher.gds $(TOP_RESULTS)/coati_matcher_merge.gds \
+	      --top coati_matcher --library $(TOP_MERGE_LIBRARIES) --keep 'fakeram*' && \
+	    $(top_backend_orfs) ADDITIONAL_GDS=$(CURDIR)/$(TOP_RESULTS)/coati_matcher_merge.gds \
+	      do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
 # the whole sign-off run of the top
 .PHONY: coati_sme-signoff
