@@ -83,26 +83,26 @@ writes each view lists both arrivals of every output bit beside it
 (``LEVEL_CORNER.arrivals.csv`` in ``build/handoff/LEVEL/``), at the
 constraints' output load and with the clock's source latency at zero, as in
 the view. ``make arrival-gaps`` tables them by output group. At FF, in the
-build of commit d371db7 (every corner in ``runs/arrival_gaps.rst``):
+build of commit 8982d41 (every corner in ``runs/arrival_gaps.rst``):
 
 =================  ====  ==============  ============  ==================
 Output group       Bits  Earliest (ps)   Latest (ps)   Largest spread of
                                                        one bit (ps)
 =================  ====  ==============  ============  ==================
 ``coati_sme``
-``m_axis_tdata``   64    124.6           177.1         22.8
-``m_axis_tvalid``  1     160.9           187.5         26.6
+``m_axis_tdata``   64    123.2           173.0         21.6
+``m_axis_tvalid``  1     150.0           176.0         26.0
 ``m_axis_tlast``   1     constant        constant      none
-``s_axis_tready``  1     329.2           406.7         77.5
-``scan_out``       10    254.2           634.3         78.0
+``s_axis_tready``  1     323.9           374.7         50.8
+``scan_out``       10    254.8           609.2         75.3
 ``coati_matcher``
-``report_data``    164   216.5           250.2         17.0
-``report_valid``   2     234.6           286.7         19.2
-``handoff_data``   57    214.8           275.6         18.3
-``handoff_valid``  1     262.3           279.9         17.6
-``lane_in_ready``  2     223.6           275.3         19.6
-``lane_in_idle``   2     217.4           264.2         12.7
-``scan_out``       2     220.9           246.7         13.1
+``report_data``    164   183.4           212.5         13.1
+``report_valid``   2     208.1           250.8         18.1
+``handoff_data``   57    189.2           251.3         17.9
+``handoff_valid``  1     248.1           264.6         16.5
+``lane_in_ready``  2     194.6           237.0         17.7
+``lane_in_idle``   2     191.1           232.4         11.2
+``scan_out``       2     187.1           216.4         11.1
 =================  ====  ==============  ============  ==================
 
 When you time hold at the engine's outputs with its views, either take
@@ -130,19 +130,19 @@ Outline
 =====================  ====================  ====================
 Figure                 ``coati_matcher``     ``coati_sme``
 =====================  ====================  ====================
-Die (um)               96.930 x 192.780      424.548 x 379.080
-Core (um)              95.850 x 191.700      423.468 x 378.000
-Die area (um2)         18,686                160,938
-Core area (um2)        18,374.4              160,071
-Utilization            52.3%                 not a target
+Die (um)               96.768 x 192.510      423.900 x 378.810
+Core (um)              95.688 x 191.430      422.820 x 377.730
+Die area (um2)         18,629                160,578
+Core area (um2)        18,317.6              159,712
+Utilization            52.5%                 not a target
 =====================  ====================  ====================
 
 The core lies 0.54 um inside the die on each side. The partition's outline
-is set from its synthesized area at 52% utilization and an aspect of 1:2
+is set from its synthesized area at 52.2% utilization and an aspect of 1:2
 (``flow/coati_matcher/outline.tcl``). The top is four partitions wide with
 three 11.9 um channels between them, and one partition plus a 185 um band
 tall, snapped to sites and rows (``flow/coati_sme/outline.tcl``). The
-figures come from the build of commit c3111e4 (``runs/build_c3111e4.rst``), and
+figures come from the build of commit 8982d41 (``runs/build_8982d41.rst``), and
 ``doc/plan.rst``, section Floorplan, describes what lies where.
 
 The partitions stand along the south edge, partition 0 (``g_column[0]``) at
@@ -156,16 +156,16 @@ Pins
 
 Every signal pin of the top is on M4. Each group below is placed in order
 inside its region, and the abstract gives each pin's exact place. The
-regions follow from ``flow/coati_sme/pins.tcl`` on the 379.08 um die,
+regions follow from ``flow/coati_sme/pins.tcl`` on the 378.81 um die,
 measured from the south edge.
 
 =========================================================  ====  ================
 Ports                                                      Edge  Region (um)
 =========================================================  ====  ================
-``s_axis_*``                                               west  195.3 to 324.0
-``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,  west  324.0 to 375.3
+``s_axis_*``                                               west  195.0 to 323.7
+``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,  west  323.7 to 375.0
 ``scan_in``, ``scan_out``
-``egress_clk``, ``egress_rst_n``, ``m_axis_*``             east  195.3 to 317.1
+``egress_clk``, ``egress_rst_n``, ``m_axis_*``             east  195.0 to 316.8
 =========================================================  ====  ================
 
 The partition's signal pins are on M5 along its north edge, and its supply
@@ -174,8 +174,8 @@ pins are its M6 straps. You connect neither, since the top does.
 Keep-out and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A 60 x 60 um keep-out at the top's north-east corner (x from 364.548 to
-424.548 um, y from 319.08 to 379.08 um) is left for the chip's process and
+A 60 x 60 um keep-out at the top's north-east corner (x from 363.9 to
+423.9 um, y from 318.81 to 378.81 um) is left for the chip's process and
 voltage monitor. It has no rows, a placement blockage and routing
 obstructions on M1 to M7 (``flow/coati_sme/macros.tcl``). Only the M8 and
 M9 power mesh passes over it. The egress pins stay at least 2 um below it.

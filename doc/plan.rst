@@ -434,9 +434,10 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's outline is set from its synthesized area at 52%
-utilization and an aspect of 1:2, which gave a die of 96.8 x 192.8 um at
-51.9% (``make coati_matcher-place``, commit 139c27f; ``runs/placement.rst``).
+The partition's outline is set from its synthesized area at 52.2%
+utilization and an aspect of 1:2, which keeps the die within the outline
+frozen with the RTL (17,900 to 18,700 um2). In the build of commit 8982d41
+it gave a die of 96.8 x 192.5 um at 52.2% (``runs/build_8982d41.rst``).
 The lower part holds the twelve SRAMs in four columns of three. Lane 0 uses
 the two western columns and lane 1 the two eastern ones as a mirror image.
 Each lane's columns face each other across a logic channel, 13.4 um wide,
@@ -981,6 +982,22 @@ report, a review or a failing test, and is listed here with it.
        the release, with a prompt release. The top's benches pass (16 of
        16 runs, and both runs of the timed core reset bench), mutants 27
        of 30 and 19 of 20, coverage 99.42% of lines and 98.80% of branches.
+   * - cc810de
+     - ``coati_level_stage``: while ``cfg_write`` is high the SRAM address is
+       the configuration address alone. Else it is the arriving child or
+       the held node, as before.
+     - The address was the OR of all three terms, which the fence kept to
+       one non-zero term. The core reset's flush writes while lanes still
+       hold walks, so a write met a walk that arrived at its level or
+       waited there and landed on the OR of both nodes, while the named node
+       kept its old word (``tests/cases/sme_config_reset_walk`` fails on the
+       RTL before this commit). The select costs 62 cells at synthesis, and
+       the partition's outline moved to 52.2% utilization to stay within the
+       frozen die area. The partition's benches, coverage and mutants pass
+       (14 of 14 runs, 100% of lines and branches, 30 of 30 and 20 of 20), as
+       do the top's (16 of 16 runs and the three runs of the timed core
+       reset bench, mutants 27 of 30 and 19 of 20 with the survivors named
+       below the table).
 
 One mutant of the top's draw survives these changes. It loses the reset of
 ``in_idle`` in a lane's credit. The top holds ``partition_rst_n`` low for at

@@ -134,3 +134,10 @@ coati_sme_grt_72ab530,coati_sme,5_1_grt,0.0009,,0.0077,0,,86760,72ab530
 coati_sme_signoff_72ab530,coati_sme,signoff,0.0102,,-0.0100,,0,160938,72ab530
 coati_sme_signoff_d371db7,coati_sme,signoff,0.0101,,0.0003,,0,160938,d371db7
 coati_sme_flat_timing_d371db7,coati_sme,flat_timing,0.0101,,0.0035,,,,d371db7
+coati_matcher_signoff_cc810de,coati_matcher,signoff,0.0298,,0.0076,,0,18723,cc810de
+coati_matcher_grt_db56adb,coati_matcher,5_1_grt,0.0023,,0.0094,0,,9619,db56adb
+coati_matcher_signoff_db56adb,coati_matcher,signoff,0.0430,,0.0044,,0,18629,db56adb
+coati_sme_grt_db56adb,coati_sme,5_1_grt,0.0012,,0.0100,0,,86596,db56adb
+coati_sme_signoff_db56adb,coati_sme,signoff,0.0129,,0.0082,,48,160578,db56adb
+coati_sme_signoff_8982d41,coati_sme,signoff,0.0129,,0.0082,,0,160578,8982d41
+coati_sme_flat_timing_8982d41,coati_sme,flat_timing,0.0123,,-0.0007,,,,8982d41
