@@ -83,12 +83,16 @@ endef
 $(eval $(call level_stages,coati_matcher,designs/coati_matcher.json,,,,partition))
 $(eval $(call level_stages,coati_sme,design.json,coati_matcher-views,,$(call stamp,coati_matcher,views),top))
 
-# partition views for the top: abstract and one Liberty model per corner
+# partition views for the top: abstract and one Liberty model per corner.
+# The top's synthesis, floorplan and placement read them; their setup and
+# hold arcs are write_timing_model's own, since those stages repair no
+# hold. The routed views (mk/flow_backend.mk) get measured tables.
 VIEW_ARGS = COATI_VIEWS=$(VIEWS) COATI_VIEW_STAGE=3_place
 .PHONY: coati_matcher-views
 coati_matcher-views: coati_matcher-place
 	$(STAMP) --stamp $(call stamp,coati_matcher,views) \
-	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/lib/parasitics.tcl flow/coati_matcher/config.mk \
+	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/lib/view_session.tcl flow/lib/parasitics.tcl \
+	    flow/coati_matcher/config.mk \
 	  --setting $(FLOW_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,place) \
 	  --output $(VIEWS)/coati_matcher.lef $(VIEWS)/coati_matcher_SS.lib $(VIEWS)/coati_matcher_TT.lib $(VIEWS)/coati_matcher_FF.lib \

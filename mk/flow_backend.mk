@@ -93,12 +93,16 @@ coati_matcher-final: coati_matcher-route
 	    $(backend_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
 # Views from the routed partition, written over the placed views of
-# coati_matcher-views at the same paths, one session a corner.
+# coati_matcher-views at the same paths, one session a corner. A second
+# session a corner (flow/lib/view_checks.tcl) puts the setup and hold
+# margins measured with derates and at the top's slews in place of
+# write_timing_model's check arcs.
 ROUTED_VIEW_ARGS = COATI_VIEWS=$(CURDIR)/$(VIEWS) COATI_VIEW_STAGE=6_final
 .PHONY: coati_matcher-routed-views
 coati_matcher-routed-views: coati_matcher-final coati_matcher-views
 	$(STAMP) --stamp $(call stamp,coati_matcher,routed_views) \
-	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/lib/parasitics.tcl \
+	  --input 'constraints/coati_matcher/*.sdc' flow/lib/setup.tcl flow/lib/views.tcl flow/lib/view_session.tcl \
+	    flow/lib/view_checks.tcl flow/lib/parasitics.tcl \
 	    $(BACKEND_CONFIG) flow/coati_matcher/config.mk \
 	  --setting $(BACKEND_SETTINGS) \
 	  --upstream $(call stamp,coati_matcher,final) $(call stamp,coati_matcher,views) \
@@ -107,8 +111,11 @@ coati_matcher-routed-views: coati_matcher-final coati_matcher-views
 	    $(foreach corner,SS TT FF,$(VIEWS)/coati_matcher_$(corner).arrivals.csv) \
 	  -- sh -c "mkdir -p $(VIEWS) && \
 	    $(call backend_run,flow/lib/views.tcl,views_routed_SS) COATI_VIEW_CORNER=SS $(ROUTED_VIEW_ARGS) && \
+	    $(call backend_run,flow/lib/view_checks.tcl,view_checks_routed_SS) COATI_VIEW_CORNER=SS $(ROUTED_VIEW_ARGS) && \
 	    $(call backend_run,flow/lib/views.tcl,views_routed_TT) COATI_VIEW_CORNER=TT $(ROUTED_VIEW_ARGS) && \
+	    $(call backend_run,flow/lib/view_checks.tcl,view_checks_routed_TT) COATI_VIEW_CORNER=TT $(ROUTED_VIEW_ARGS) && \
 	    $(call backend_run,flow/lib/views.tcl,views_routed_FF) COATI_VIEW_CORNER=FF $(ROUTED_VIEW_ARGS) && \
+	    $(call backend_run,flow/lib/view_checks.tcl,view_checks_routed_FF) COATI_VIEW_CORNER=FF $(ROUTED_VIEW_ARGS) && \
 	    cp $(MATCHER_RESULTS)/6_final.gds $(VIEWS)/coati_matcher.gds"
 
 # the project's own checks of the routed partition
