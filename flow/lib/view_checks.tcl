@@ -32,13 +32,13 @@ if {![load_view_session $corner $stage]} {
 # at a lane input of partition 3 and 73 ps at its clock pin.
 set check_clock_slews {5 20 40 80 160}
 set check_data_slews {5 20 40 80 160 320}
-# Each table states 1 ps more hold and 2 ps more setup margin than
+# Each table states 2 ps more hold and 3 ps more setup margin than
 # measured. Through the tables without them, the top read paths into the
-# partitions at FF up to 0.9 ps (hold) and 1.5 ps (setup) better than
-# flat timing of the same layout did (commit 8982d41); the cause of that
-# rest was not traced.
-set hold_guard 1.0
-set setup_guard 2.0
+# partitions up to 0.9 ps (FF) and 1.6 ps (SS) better for hold, and 1.5 ps
+# (FF) and 1.7 ps (SS) better for setup, than flat timing of the same
+# layout did (commit 8982d41); the cause of that rest was not traced.
+set hold_guard 2.0
+set setup_guard 3.0
 set core_period 1000
 source constraints/$::env(DESIGN_NAME)/core_clock.sdc
 # the functional case analysis of views.sdc; held inputs get no arc
