@@ -14,8 +14,8 @@ FLAT_SPEF ?= read
 FLAT_MODES := func scan_shift
 FLAT_CORNERS := SS FF
 
-# One timing session: scope (flat or partition), mode, corner. The recipes
-# pipe into tee, so the shell must keep the tool's exit code.
+# One timing session: scope (flat, partition or views), mode, corner. The
+# recipes pipe into tee, so the shell must keep the tool's exit code.
 define flat_timing_session
 .PHONY: flat-timing-$(1)-$(2)-$(3)
 flat-timing-$(1)-$(2)-$(3): SHELL := /bin/bash
@@ -25,6 +25,7 @@ flat-timing-$(1)-$(2)-$(3):
 	COATI_SCOPE=$(1) COATI_MODE=$(2) COATI_CORNER=$(3) COATI_OUT=$(TIMING_CHECKS)/flat_timing \
 	  COATI_PARTITION_NETLIST=$(FINAL_MATCHER_NETLIST) COATI_TOP_NETLIST=$(FINAL_SME_NETLIST) \
 	  COATI_PARTITION_SPEF=$(FINAL_MATCHER_SPEF) COATI_TOP_SPEF=$(FINAL_SME_SPEF) COATI_SPEF=$(FLAT_SPEF) \
+	  COATI_VIEW_LIB=$$(VIEWS)/coati_matcher_$(3).lib \
 	  sta -no_splash -no_init -exit scripts/flat_timing.tcl 2>&1 | tee $(TIMING_CHECKS)/flat_timing/$(1)_$(2)_$(3).log
 endef
 $(foreach scope,flat partition,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -36,6 +37,21 @@ $(foreach scope,flat partition,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(F
 flat-timing: $(foreach scope,flat partition,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(scope)-$(mode)-$(corner))))
 	grep -h -E "worst|clock|PASS|FAIL|done" $(TIMING_CHECKS)/flat_timing/*.log > $(TIMING_CHECKS)/flat_timing/summary.txt
 	@echo "flat-timing: summary in $(TIMING_CHECKS)/flat_timing/summary.txt"
+
+# The top timed on the partitions' views, as its flow and sign-off time it,
+# against flat timing at every partition input with a check arc
+# (scripts/view_bounds.py). Functional mode only: the views are written in
+# it, so shift mode has no view of its own to compare.
+VIEW_BOUNDS_CORNERS := SS FF
+$(foreach corner,$(VIEW_BOUNDS_CORNERS),$(eval $(call flat_timing_session,views,func,$(corner))))
+.PHONY: view-bounds
+view-bounds: SHELL := /bin/bash
+view-bounds: flat-timing $(foreach corner,$(VIEW_BOUNDS_CORNERS),flat-timing-views-func-$(corner))
+	(status=0; for corner in $(VIEW_BOUNDS_CORNERS); do \
+	  $(PYTHON) scripts/view_bounds.py --view $(VIEWS)/coati_matcher_$$corner.lib --label "func $$corner" \
+	    --flat $(TIMING_CHECKS)/flat_timing/flat_func_$$corner.ports.csv \
+	    --views $(TIMING_CHECKS)/flat_timing/views_func_$$corner.ports.csv || status=1; \
+	done; exit $$status) | tee $(TIMING_CHECKS)/view_bounds.log; exit $${PIPESTATUS[0]}
 
 # SLVT share of each level alone and of the top with its partition copies
 .PHONY: vt-share

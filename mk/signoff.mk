@@ -12,5 +12,5 @@ signoff: coati_matcher-backend coati_sme-signoff handoff own-checks
 # so they come last. Every check runs (-k); the status is the first make's.
 own-checks: handoff coati_sme-final coati_matcher-final
 	$(MAKE) -k coati_sme-scan-shift coati_sme-four-state check-bumps flat-timing vt-share \
-	  check-final-floorplan arrival-gaps power-ratios power-ratios-matcher; \
+	  view-bounds check-final-floorplan arrival-gaps power-ratios power-ratios-matcher; \
 	status=$$?; $(MAKE) -k ir-maps && exit $$status

@@ -1,4 +1,9 @@
 # Flat timing across the hierarchy
+#
+# Scopes: flat (top and partition netlists, each partition copy's wires
+# under its instance), partition (the partition alone), and views (the top
+# with the partitions as their Liberty views, as the top's flow and
+# sign-off time it, for scripts/view_bounds.py).
 
 set scope $::env(COATI_SCOPE)
 set mode $::env(COATI_MODE)
@@ -27,11 +32,17 @@ foreach flavour {RVT LVT SLVT} {
 foreach ram {fakeram7_256x32 fakeram_256x64 fakeram7_2048x39} {
   read_liberty $nldm/$ram.lib
 }
+if {$scope eq "views"} {
+  puts "$label: reading $::env(COATI_VIEW_LIB)"
+  read_liberty $::env(COATI_VIEW_LIB)
+}
 
 # read the partition as a module, then the top
-puts "$label: reading $::env(COATI_PARTITION_NETLIST)"
-read_verilog $::env(COATI_PARTITION_NETLIST)
-if {$scope eq "flat"} {
+if {$scope ne "views"} {
+  puts "$label: reading $::env(COATI_PARTITION_NETLIST)"
+  read_verilog $::env(COATI_PARTITION_NETLIST)
+}
+if {$scope in {flat views}} {
   puts "$label: reading $::env(COATI_TOP_NETLIST)"
   read_verilog $::env(COATI_TOP_NETLIST)
   link_design coati_sme
@@ -51,14 +62,16 @@ if {$scope eq "flat"} {
 if {$::env(COATI_SPEF) eq "none"} {
   puts "$label: note: no parasitics read, so wires have no load or delay"
 } else {
-  if {$scope eq "flat"} {
+  if {$scope in {flat views}} {
     puts "$label: reading $::env(COATI_TOP_SPEF)"
     read_spef $::env(COATI_TOP_SPEF)
+  }
+  if {$scope eq "flat"} {
     foreach partition $partitions {
       puts "$label: reading $::env(COATI_PARTITION_SPEF) for $partition"
       read_spef -path $partition $::env(COATI_PARTITION_SPEF)
     }
-  } else {
+  } elseif {$scope eq "partition"} {
     puts "$label: reading $::env(COATI_PARTITION_SPEF)"
     read_spef $::env(COATI_PARTITION_SPEF)
   }
@@ -119,15 +132,16 @@ set checks {max setup min hold}
 foreach {delay check} $checks {
   set figures [worst $delay]
   show "$label: worst $check slack" $figures
-  if {![llength $figures] || [lindex $figures 0] < 0} {
+  if {$scope ne "views" && (![llength $figures] || [lindex $figures 0] < 0)} {
     set failed 1
   }
   report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
     -digits 1 >> $report
 }
 
-# the worst paths at each partition copy's own endpoints and through its ports
-foreach partition $partitions {
+# the worst paths at each partition copy's own endpoints and through its
+# ports; a view has no endpoints inside
+foreach partition [expr {$scope eq "flat" ? $partitions : {}}] {
   set inside {}
   foreach pin [all_registers -data_pins] {
     if {[string first $partition/ [get_full_name $pin]] == 0} {
@@ -145,13 +159,56 @@ foreach partition $partitions {
   }
 }
 
+# The worst hold and setup slack through each input pin of each partition
+# copy, for the comparison of the top timed on the partitions' views with
+# flat timing (scripts/view_bounds.py). On a view the pin is the check's
+# own; a hierarchical pin has no slack of its own, so in flat timing each
+# is read at the pins that the net inside the copy drives.
+if {$scope in {flat views}} {
+  set table [open $::env(COATI_OUT)/${scope}_${mode}_${corner}.ports.csv w]
+  puts $table "pin,hold_ps,setup_ps"
+  foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {$scope eq "views"} {
+        puts $table "$name,[get_property $pin slack_min],[get_property $pin slack_max]"
+        continue
+      }
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        error "no net inside $partition at its pin $name"
+      }
+      set slacks {INF INF}
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[string first $partition/ [get_full_name $load]] != 0} {
+          continue
+        }
+        set index 0
+        foreach property {slack_min slack_max} {
+          set slack [get_property $load $property]
+          if {$slack ne "INF" && ([lindex $slacks $index] eq "INF" || $slack < [lindex $slacks $index])} {
+            lset slacks $index $slack
+          }
+          incr index
+        }
+      }
+      puts $table "$name,[join $slacks ,]"
+    }
+  }
+  close $table
+  puts "$label: slack through each partition input in ${scope}_${mode}_${corner}.ports.csv"
+}
+
 # Take the late arrival at every register clock pin, by clock, level and kind.
 set arrivals {}
 set untimed {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set level top
-  if {$scope ne "flat"} {
+  if {$scope eq "partition"} {
     set level coati_matcher
   }
   foreach partition $partitions {
@@ -194,8 +251,12 @@ if {[dict size $untimed]} {
   puts "$label: FAIL (untimed registers)"
   exit 1
 }
-if {$scope ne "flat"} {
+if {$scope eq "partition"} {
   puts "$label: done (the partition alone is shown for comparison, and sign-off judges its slack)"
+  exit 0
+}
+if {$scope eq "views"} {
+  puts "$label: done (the top on the partitions' views is shown for the comparison, and sign-off judges its slack)"
   exit 0
 }
 if {$failed} {
