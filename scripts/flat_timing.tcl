@@ -163,43 +163,46 @@ foreach partition [expr {$scope eq "flat" ? $partitions : {}}] {
 # copy, for the comparison of the top timed on the partitions' views with
 # flat timing (scripts/view_bounds.py). On a view the pin is the check's
 # own; a hierarchical pin has no slack of its own, so in flat timing each
-# is read at the pins that the net inside the copy drives.
-if {$scope in {flat views}} {
-  set table [open $::env(COATI_OUT)/${scope}_${mode}_${corner}.ports.csv w]
-  puts $table "pin,hold_ps,setup_ps"
-  foreach partition $partitions {
-    foreach pin [get_pins $partition/*] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
+# is read at the pins that the net inside the copy drives. A pin whose
+# worst path starts at a top input port is marked: the port's delays count
+# from the mean clock arrival of the registers that the session sees,
+# which differs between the two scopes. Such a pin's slack changes once
+# paths from the top's inputs are cut, which is done last.
+proc pin_slacks {scope partition name} {
+  if {$scope eq "views"} {
+    set pin [get_pins $name]
+    return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "no net inside $partition at its pin $name"
+  }
+  set slacks {INF INF}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[string first $partition/ [get_full_name $load]] != 0} {
+      continue
+    }
+    set index 0
+    foreach property {slack_min slack_max} {
+      set slack [get_property $load $property]
+      if {$slack ne "INF" && ([lindex $slacks $index] eq "INF" || $slack < [lindex $slacks $index])} {
+        lset slacks $index $slack
       }
-      set name [get_full_name $pin]
-      if {$scope eq "views"} {
-        puts $table "$name,[get_property $pin slack_min],[get_property $pin slack_max]"
-        continue
-      }
-      set net [get_nets -quiet $name]
-      if {$net eq ""} {
-        error "no net inside $partition at its pin $name"
-      }
-      set slacks {INF INF}
-      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[string first $partition/ [get_full_name $load]] != 0} {
-          continue
-        }
-        set index 0
-        foreach property {slack_min slack_max} {
-          set slack [get_property $load $property]
-          if {$slack ne "INF" && ([lindex $slacks $index] eq "INF" || $slack < [lindex $slacks $index])} {
-            lset slacks $index $slack
-          }
-          incr index
-        }
-      }
-      puts $table "$name,[join $slacks ,]"
+      incr index
     }
   }
-  close $table
-  puts "$label: slack through each partition input in ${scope}_${mode}_${corner}.ports.csv"
+  return $slacks
+}
+if {$scope in {flat views}} {
+  set slacks {}
+  foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+      if {[get_property $pin direction] eq "input"} {
+        set name [get_full_name $pin]
+        dict set slacks $name [pin_slacks $scope $partition $name]
+      }
+    }
+  }
 }
 
 # Take the late arrival at every register clock pin, by clock, level and kind.
@@ -245,6 +248,20 @@ foreach key [lsort [dict keys $arrivals]] {
   set late [tcl::mathfunc::max {*}$values]
   puts [format "%s: clock %s %s %s: %d pins, insertion %.1f to %.1f ps, skew %.1f ps" \
     $label $clock $level $kind [llength $values] $early $late [expr {$late - $early}]]
+}
+
+# the table, once paths from the top's inputs are cut
+if {$scope in {flat views}} {
+  set_false_path -from [all_inputs -no_clocks]
+  set table [open $::env(COATI_OUT)/${scope}_${mode}_${corner}.ports.csv w]
+  puts $table "pin,hold_ps,setup_ps,port_fed"
+  dict for {name figures} $slacks {
+    set partition [lindex [split $name /] 0]
+    set port_fed [expr {[pin_slacks $scope $partition $name] ne $figures}]
+    puts $table "$name,[join $figures ,],$port_fed"
+  }
+  close $table
+  puts "$label: slack through each partition input in ${scope}_${mode}_${corner}.ports.csv"
 }
 
 if {[dict size $untimed]} {

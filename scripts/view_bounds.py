@@ -9,6 +9,12 @@ two sessions of scripts/flat_timing.tcl: the top on the views (scope views)
 and flat timing (scope flat). It fails where the view reads a slack better
 than flat timing does, where a pin is missing from either table or has no
 slack, and on any line that it cannot read.
+
+A pin that a top input port reaches is set aside and listed. The port's
+delays count from the mean clock arrival of the registers that a session
+sees, the top's own in the views session and all of them in flat timing,
+so such a path starts at a different time in each (scan_in paths 4.5 to
+4.9 ps later on the views in the build of commit baf0ae5).
 """
 import argparse
 import csv
@@ -50,18 +56,18 @@ def slack(text, where):
 
 
 def table(path):
-    """{pin: (hold, setup)} from a ports table of scripts/flat_timing.tcl"""
+    """{pin: (hold, setup, port_fed)} from a ports table of scripts/flat_timing.tcl"""
     rows = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if header != ["pin", "hold_ps", "setup_ps"]:
+        if header != ["pin", "hold_ps", "setup_ps", "port_fed"]:
             raise BoundError(f"{path}: unexpected header {header}")
         for number, row in enumerate(reader, 2):
-            if len(row) != 3:
+            if len(row) != 4 or row[3] not in ("0", "1"):
                 raise BoundError(f"{path}:{number}: unparsed line {row}")
             where = f"{path}:{number}"
-            rows[row[0]] = (slack(row[1], where), slack(row[2], where))
+            rows[row[0]] = (slack(row[1], where), slack(row[2], where), row[3] == "1")
     if not rows:
         raise BoundError(f"{path} lists no pin")
     return rows
@@ -77,11 +83,18 @@ def compare(view_lib, flat_path, views_path, label):
     problems = []
     worst = {"hold": None, "setup": None}
     compared = 0
+    aside = []
     for copy in copies:
         for pin in sorted(pins):
             name = f"{copy}/{pin}"
             if name not in flat or name not in views:
                 problems.append(f"{name} is missing from the {'flat' if name not in flat else 'views'} table")
+                continue
+            if flat[name][2] != views[name][2]:
+                problems.append(f"{name} is reached from a top input port in one table only")
+                continue
+            if flat[name][2]:
+                aside.append(name)
                 continue
             for index, check in enumerate(("hold", "setup")):
                 flat_slack, view_slack = flat[name][index], views[name][index]
@@ -100,6 +113,8 @@ def compare(view_lib, flat_path, views_path, label):
             print(f"view_bounds: {label}: {check}: the view reads at most {better:+.1f} ps against flat timing, "
                   f"at {name} ({view_slack:.1f} ps on the view, {flat_slack:.1f} ps flat)")
     print(f"view_bounds: {label}: {compared} input pins with check arcs compared")
+    if aside:
+        print(f"view_bounds: {label}: {len(aside)} set aside, reached from a top input port: {' '.join(aside)}")
     return problems
 
 
