@@ -367,6 +367,31 @@ stays in ``signoff/pending``.
        (``runs/coati_sme_backend.rst``, ``runs/release_1_0.rst``); the
        release 1.1 build passes with the same +0.8 ps
        (``runs/release_1_1.rst``)
+   * - S-15
+     - Flat timing of the build of commit 8982d41 misses hold at FF by
+       0.7 ps on ``u_core_reset.partition_rst_n[3]`` into partition 3,
+       which the top's sign-off and hold repair read at +17.8 ps through
+       the partition's view. ``write_timing_model`` states each input's
+       setup and hold margin as one number, found with the derates set
+       aside, the driving cell's delay in the data path and no clock slew;
+       the top applies no derate to a check arc. Over the 416 inputs with
+       check arcs of the four copies, the view read hold up to 18.8 ps
+       better than flat timing.
+     - Serious
+     - The routed views' check arcs are tables on the clock and data pins'
+       transitions, measured in a session of their own with the
+       partition's derates and no driving cell, with 2 ps of hold and 3 ps
+       of setup guard (commits 2f006a5 and f4dc8b8). The top is built again
+       from its synthesis on the new views. The top's own hand-off views
+       keep ``write_timing_model``'s numbers (``doc/integration.rst``).
+     - ``make flat-timing`` on the build of commit baf0ae5: hold +1.5 ps
+       at FF, and +26.2 ps on the path of the miss
+       (``runs/build_baf0ae5.rst``). ``make view-bounds`` (commits baf0ae5
+       and 001e858) fails with the old views on both layouts (728 and 560
+       checks better on the view); on the build of commit baf0ae5 it
+       passes at FF and misses at SS by under 0.1 ps at partition 3's
+       ``rst_n`` (88.9 ps on the view, 88.8 ps flat), open in
+       ``signoff/pending``
 
 Review of release 1.0
 ---------------------

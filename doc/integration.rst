@@ -54,6 +54,46 @@ not add the latency of the level above a second time. The views hold
 timing arcs only, with no power tables. The top's views time the
 partitions through the partition's views.
 
+Setup and hold arcs at the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` states each input's setup and hold margin as one
+number. It finds that number with the derates set aside, with the data
+inputs' driving cell counted into the data path, and with no slew at the
+clock port. The level above applies no derate to a check arc, times its
+own driver, and clocks the pin through its own tree. Such a number
+therefore reads hold into the level better than flat timing does, by the
+derates' share of the level's clock and data paths, the driving cell's
+delay and the clock pin's slew. On the partition and top of commit
+8982d41 at FF, the top read hold through the partitions' inputs up to
+18.8 ps better than flat timing (+17.8 ps against -0.7 ps through
+partition 3's ``rst_n``).
+
+The partition's routed views therefore get measured arcs. A second
+session for each corner (``flow/lib/view_checks.tcl``) loads the routed
+partition as the view's own session does. It applies the partition's
+derates and its functional case analysis, with no driving cell, no clock
+uncertainty and an input delay of zero. It then reads each data input's
+worst hold and setup slack on a grid of slews: 5, 20, 40, 80 and 160 ps
+at the clock port, and 5 to 320 ps at the data inputs. Those margins
+replace the view's check arcs as tables on the clock pin's (related) and
+the data pin's (constrained) transition, so the timer interpolates them
+at the slews that your design gives. Each table carries 2 ps more hold
+and 3 ps more setup margin than measured. Without that guard, on the
+layout of commit 8982d41, the top read hold through the tables up to
+1.6 ps better and setup up to 1.7 ps better than flat timing; the cause of
+that remainder was not traced. The arcs of the placed views, which the
+top's synthesis, floorplan and placement read, stay those of
+``write_timing_model``, since those stages repair no hold.
+
+The top's own views (``coati_sme_CORNER.lib``) still carry
+``write_timing_model``'s single numbers at their inputs. Hold through
+them reads better than through the engine's netlists by the same causes.
+If you time hold into the engine with its views, keep at least 20 ps of
+hold margin at its inputs, or time the engine's netlists with your own.
+That 20 ps is the largest gap seen on the partition, not a measurement of
+the top.
+
 The SDC of each mode is written by ``write_sdc`` in a session that loads
 the final database and reads ``constraints/LEVEL/MODE.sdc`` with the clock
 tree marked as built (``flow/lib/handoff.tcl``). The SPEF is extracted in
@@ -68,8 +108,17 @@ judge them against the partition's layout. The project's flat timing check
 does. ``make flat-timing`` (``scripts/flat_timing.tcl``) times both final
 netlists flat, with the partition's SPEF read under each of its four
 instance paths, in both modes at SS and FF, and the partition alone beside
-them. Run it again whenever either level's views change. The views state
-nominal delays; the top applies its own derates to them.
+them. Run it again whenever either level's views change. The views'
+delay arcs state nominal delays, and the top applies its own derates to
+them; their check arcs already hold the partition's derates.
+
+``make view-bounds`` (``scripts/view_bounds.py``) compares the two ways of
+timing a path into a partition. It times the top on the partitions' views,
+as the top's flow and sign-off do, in the functional mode at SS and FF. At
+every input of every partition copy that has a check arc, it compares the
+worst hold and setup slack there with flat timing. It fails where the view
+reads better. Shift mode is not compared, since the views are written in
+the functional mode.
 
 Earliest and latest arrival at the outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,9 +502,17 @@ Further limits:
 * Release 1.0 (commit b6e0898) missed flat-timing hold by 1.0 ps at FF;
   release 1.1 passes flat timing with hold +0.8 ps at FF on a path from
   partition 2's ``handoff_data[19]`` that has no cell to swap, and the
-  build of commit d371db7 with +3.5 ps. If you time
+  build of commit d371db7 with +3.5 ps. The build of commit 8982d41
+  missed it by 0.7 ps at FF on a path into partition 3, through the
+  views' single-number check arcs; the build of commit baf0ae5 passes
+  with +1.5 ps at FF, on a path out of partition 1. If you time
   the engine with the views, keep the spreads of section Earliest and
   latest arrival at the outputs as hold margin, or time it flat.
+* The partition's views before commit 2f006a5 state each input's setup
+  and hold margin as ``write_timing_model``'s single number (section
+  Setup and hold arcs at the inputs), which read hold into a partition
+  up to 18.8 ps better than flat timing. Use only views written from
+  commit 2f006a5 on.
 * The partition's routed timing views before commit 1a6a3f8 had been timed
   without their wires (section Hand-off views). Views handed off from
   earlier builds are wrong at the partition's outputs and clock tree; use

@@ -39,6 +39,7 @@ Commit c3111e4, top's final stage run again        23.519     9.437        2.678
 Commit b7c1363 (``runs/build_b7c1363.rst``)        23.277     9.256        2.540   39.8%   10.9%
 Commit d371db7 (``runs/build_d371db7.rst``)        22.990     9.031        2.447   39.3%   10.6%
 Commit 8982d41 (``runs/build_8982d41.rst``)        23.666     9.346        2.669   39.5%   11.3%
+Commit baf0ae5 (``runs/build_baf0ae5.rst``)        23.385     9.079        2.549   38.8%   10.9%
 =================================================  =========  ===========  ======  ======  =====
 
 The partition is the same in the first three builds, byte for byte, and
@@ -53,7 +54,9 @@ commit d371db7 lays the top out again with the core reset's prompt release
 (random payload clock 4.472 mW, idle 2.119 mW). The build of commit
 8982d41 lays out both levels again with the level stage's configuration
 address select and the partition's outline at 52.2% (random payload clock
-4.595 mW, idle 2.322 mW). A margin of 0.2 to 0.7
+4.595 mW, idle 2.322 mW). The build of commit baf0ae5 keeps that partition
+and lays the top out again on the partition views' measured check arcs
+(random payload clock 4.471 mW, idle 2.212 mW). A margin of 0.2 to 1.2
 points, as in these builds, is within what a layout change moves, and short of the
 38% that leaves room for glitches. None of these builds is a release.
 

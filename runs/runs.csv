@@ -141,3 +141,6 @@ coati_sme_grt_db56adb,coati_sme,5_1_grt,0.0012,,0.0100,0,,86596,db56adb
 coati_sme_signoff_db56adb,coati_sme,signoff,0.0129,,0.0082,,48,160578,db56adb
 coati_sme_signoff_8982d41,coati_sme,signoff,0.0129,,0.0082,,0,160578,8982d41
 coati_sme_flat_timing_8982d41,coati_sme,flat_timing,0.0123,,-0.0007,,,,8982d41
+coati_sme_grt_baf0ae5,coati_sme,5_1_grt,0.0007,,0.0100,0,,86592,baf0ae5
+coati_sme_signoff_baf0ae5,coati_sme,signoff,0.0115,,0.0080,,0,160578,baf0ae5
+coati_sme_flat_timing_baf0ae5,coati_sme,flat_timing,0.0115,,0.0015,,,,baf0ae5
