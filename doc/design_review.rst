@@ -389,7 +389,7 @@ stays in ``signoff/pending``.
        (``runs/build_baf0ae5.rst``). ``make view-bounds`` (commits baf0ae5
        and 001e858) fails with the old views on both layouts (728 and 560
        checks better on the view); on the build of commit baf0ae5 it
-       passes at FF and misses at SS by under 0.1 ps at partition 3's
+       passes at FF and misses at SS by 0.03 ps at partition 3's
        ``rst_n`` (88.9 ps on the view, 88.8 ps flat), open in
        ``signoff/pending``
 

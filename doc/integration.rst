@@ -132,18 +132,18 @@ writes each view lists both arrivals of every output bit beside it
 (``LEVEL_CORNER.arrivals.csv`` in ``build/handoff/LEVEL/``), at the
 constraints' output load and with the clock's source latency at zero, as in
 the view. ``make arrival-gaps`` tables them by output group. At FF, in the
-build of commit 8982d41 (every corner in ``runs/arrival_gaps.rst``):
+build of commit baf0ae5 (every corner in ``runs/arrival_gaps.rst``):
 
 =================  ====  ==============  ============  ==================
 Output group       Bits  Earliest (ps)   Latest (ps)   Largest spread of
                                                        one bit (ps)
 =================  ====  ==============  ============  ==================
 ``coati_sme``
-``m_axis_tdata``   64    123.2           173.0         21.6
-``m_axis_tvalid``  1     150.0           176.0         26.0
+``m_axis_tdata``   64    123.6           172.8         21.6
+``m_axis_tvalid``  1     162.8           189.6         26.8
 ``m_axis_tlast``   1     constant        constant      none
-``s_axis_tready``  1     323.9           374.7         50.8
-``scan_out``       10    254.8           609.2         75.3
+``s_axis_tready``  1     353.4           431.4         78.0
+``scan_out``       10    256.1           590.0         74.6
 ``coati_matcher``
 ``report_data``    164   183.4           212.5         13.1
 ``report_valid``   2     208.1           250.8         18.1
@@ -160,7 +160,8 @@ keep at least the group's spread above as hold margin at the register that
 captures it. The top does the latter for its partitions: its hold pass
 (``flow/coati_sme/vt_hold.tcl``) takes the paths that a partition launches
 to its own margin of 8 ps plus the largest spread in the partition's FF
-list, rounded up (20 ps, from ``lane_in_ready[1]``). Flat timing of both
+list, rounded up (19 ps, from ``report_valid[1]``, in the build of commit
+baf0ae5). Flat timing of both
 final netlists remains the judge of the top's hold across the partitions.
 
 The SRAM macros (``fakeram7_256x32``, ``fakeram_256x64`` and
@@ -518,7 +519,8 @@ Further limits:
   earlier builds are wrong at the partition's outputs and clock tree; use
   only views written from commit 1a6a3f8 on.
 * Partition 3's clock pin is the farthest from the ``core_clk`` port, and
-  its registers are clocked latest of all at SS (up to 534.4 ps).
+  its registers are clocked latest of all at SS (up to 558.7 ps in the
+  build of commit baf0ae5, 534.4 ps in the release build).
 * The abstract does not show the keep-out as free. The top's abstract of
   the last hand-off obstructs M1 to M9 over the whole outline.
 * The SRAM cells are empty in the GDS, since the kit has no layout for its

@@ -121,7 +121,7 @@ Project checks
   408 inputs, the view reading hold at most -0.7 ps (partition 3's
   ``rst_n``, 25.6 ps on the view and 26.2 ps flat) and setup at most
   -1.6 ps against flat timing. At SS it fails on partition 3's ``rst_n``
-  alone: 88.9 ps on the view and 88.8 ps flat, a miss of under 0.1 ps
+  alone: 88.9 ps on the view and 88.8 ps flat, a miss of 0.03 ps (88.87 against 88.84 ps)
   beyond the tables' 2 ps guard. The eight ``scan_in`` pins are set aside.
   Their paths start at the top's ``scan_in`` ports, whose delays count
   from the mean arrival of the registers that the session sees: the
@@ -143,3 +143,16 @@ Project checks
   cycle 4 and rises 4 cycles after the release. Bump feed points and the
   final floorplan pass. The hand-off views were written again
   (``runs/handoff_views.rst``, ``runs/arrival_gaps.rst``).
+* Scan shift passes at the top: ten chains intact after 8,616 shift
+  cycles.
+* IR at 1.25 x full load: the top's worst node 1.33% (VSS, 9.31 mV) and
+  the partition's own 0.18%, at most 1.51% together; at full load every
+  partition copy, cell and macro is within 2.4%.
+* The make run ended without an error. It read the makefiles of commit
+  2f006a5, so ``make view-bounds`` was not among its own checks; it ran
+  afterwards in the same folder (``make -j3 view-bounds``), together with
+  the pictures and the hand-off record.
+
+Not run: ``signoff run --release`` (this build is not a release), and
+``signoff lock``, which reads N/A in the build folder and passes in the
+project.
