@@ -81,8 +81,10 @@ the data pin's (constrained) transition, so the timer interpolates them
 at the slews that your design gives. Each table carries 2 ps more hold
 and 3 ps more setup margin than measured. Without that guard, on the
 layout of commit 8982d41, the top read hold through the tables up to
-1.6 ps better and setup up to 1.7 ps better than flat timing; the cause of
-that remainder was not traced. The arcs of the placed views, which the
+1.6 ps better and setup up to 1.7 ps better than flat timing; on the
+build of commit baf0ae5 the hold remainder reached 2.03 ps at SS, so the
+guard falls 0.03 ps short there (``signoff/pending``, row
+``view_bounds``). The cause of that remainder was not traced. The arcs of the placed views, which the
 top's synthesis, floorplan and placement read, stay those of
 ``write_timing_model``, since those stages repair no hold.
 
