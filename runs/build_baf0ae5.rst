@@ -8,7 +8,7 @@ f4dc8b8), and signs off both levels in both modes. It ran in the build
 folder of the build of commit 8982d41 (``runs/build_8982d41.rst``), whose
 stages are redone when the content of their inputs changes, with ``make
 -j3 -k signoff SIGNOFF_FLAGS=--record`` in a clone fast-forwarded to
-commit 2f006a5, from 01:01 to about 03:45 UTC.
+commit 2f006a5, from 01:01 to about 03:50 UTC.
 
 * The partition's layout did not change. Its placed views were written
   again (``flow/lib/views.tcl`` now shares its loading with the new
